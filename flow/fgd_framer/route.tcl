@@ -1,88 +1,21 @@
 # ============================================================================
-# route.tcl : fgd_framer global and detailed routing with fill
+# route.tcl : fgd_framer detailed routing
 # ============================================================================
 
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(DESIGN_SETTINGS)
-source [file dirname [info script]]/corners.tcl
 
-read_db $build_dir/6_cts.odb
-read_flow_corners $flow_corners
-read_flow_sdc
-
-set_flow_wire_rc
-set_wire_rc -clock -layers $clock_rc_layers
-set_flow_dont_use
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-
-global_route \
-    -congestion_iterations  30 \
-    -congestion_report_file $report_dir/7_groute.overflow.rpt \
-    -verbose
-
-estimate_parasitics -global_routing
-report_stage_timing 7_groute
-
-# ----------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ----------------------------------------------------------------------------
-
-global_route -start_incremental
-unset_case_analysis [get_ports $scan_enable_port]
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports $scan_enable_port]
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_groute_repair.overflow.rpt
-
-estimate_parasitics -global_routing
-report_stage_timing 7_groute_repair
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# The kit's LEF carries no antenna rules and no diode cell, so the check is
-# run for the record and nothing is repaired.
-check_antennas -report_file $report_dir/7_route.antenna.rpt
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Fill and decap go in ahead of detailed routing, so that the router sees
-# their M1 shapes instead of the fill being dropped beside finished wires.
-# The settings name the LVT fill, and each Vt in use needs its own, so that
-# a filler matches the implant of the cells beside it (DPL-0050).
-set fill_masters {}
-foreach vt $vt_list {
-    foreach cell $fill_cells {
-        lappend fill_masters [regsub {_L$} $cell _[dict get $vt_tags $vt]]
-    }
-}
-filler_placement [lsort -unique $fill_masters]
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
+read_db $build_dir/7_groute.odb
+set_thread_count $route_threads
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 
 detailed_route \
     -output_drc           $report_dir/7_route.drc.rpt \
+    -drc_report_iter_step 5 \
     -save_guide_updates \
     -verbose 1
 
-check_antennas -report_file $report_dir/7_route.antenna.rpt
 global_connect
 
 write_db $build_dir/7_route.odb

@@ -16,7 +16,7 @@ FGD_VIEWS    := $(FGD_BUILD)/views/fgd_framer.lef \
                 $(foreach corner,$(FGD_CORNERS),$(FGD_BUILD)/views/fgd_framer_$(corner).lib)
 
 .PHONY: fgd_framer-synth fgd_framer-floorplan fgd_framer-pdn fgd_framer-scan fgd_framer-place \
-        fgd_framer-cts fgd_framer-route fgd_framer-final fgd_framer-views fgd_framer-image \
+        fgd_framer-cts fgd_framer-groute fgd_framer-route fgd_framer-final fgd_framer-views fgd_framer-image \
         fgd_framer-signoff fgd_framer-early fgd_framer-fifo-sizing ci-flow early
 
 all:                  fgd_framer-place
@@ -27,6 +27,7 @@ fgd_framer-pdn:       $(FGD_BUILD)/3_pdn.odb
 fgd_framer-scan:      $(FGD_BUILD)/4_scan.odb
 fgd_framer-place:     $(FGD_BUILD)/5_place.odb
 fgd_framer-cts:       $(FGD_BUILD)/6_cts.odb
+fgd_framer-groute:    $(FGD_BUILD)/7_groute.odb
 fgd_framer-route:     $(FGD_BUILD)/7_route.odb
 fgd_framer-final:     $(FGD_BUILD)/8_final.odb
 fgd_framer-views:     $(FGD_VIEWS)
@@ -55,8 +56,11 @@ $(FGD_BUILD)/signature/place: FORCE
 $(FGD_BUILD)/signature/cts: FORCE
 	$(call signature,$(FGD_FLOW)/cts.tcl $(FGD_LATE))
 
+$(FGD_BUILD)/signature/groute: FORCE
+	$(call signature,$(FGD_FLOW)/groute.tcl $(FGD_LATE))
+
 $(FGD_BUILD)/signature/route: FORCE
-	$(call signature,$(FGD_FLOW)/route.tcl $(FGD_LATE))
+	$(call signature,$(FGD_FLOW)/route.tcl $(FGD_COMMON))
 
 $(FGD_BUILD)/signature/final: FORCE
 	$(call signature,$(FGD_FLOW)/final.tcl $(FGD_LATE))
@@ -88,9 +92,13 @@ $(FGD_BUILD)/6_cts.odb: $(FGD_BUILD)/5_place.odb $(FGD_BUILD)/signature/cts
 	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/cts.tcl,6_cts)
 	@cat $(FGD_BUILD)/reports/6_cts.timing.txt
 
-$(FGD_BUILD)/7_route.odb: $(FGD_BUILD)/6_cts.odb $(FGD_BUILD)/signature/route
+$(FGD_BUILD)/7_groute.odb: $(FGD_BUILD)/6_cts.odb $(FGD_BUILD)/signature/groute
+	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/groute.tcl,7_groute)
+	@cat $(FGD_BUILD)/reports/7_groute_repair.timing.txt
+
+$(FGD_BUILD)/7_route.odb: $(FGD_BUILD)/7_groute.odb $(FGD_BUILD)/signature/route
 	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/route.tcl,7_route)
-	@grep -E "Total number of violations|^\[INFO GRT-0096\]" $(FGD_BUILD)/logs/7_route.log | tail -2
+	@grep -E "Number of violations" $(FGD_BUILD)/logs/7_route.log | tail -1
 
 $(FGD_BUILD)/8_final.odb: $(FGD_BUILD)/7_route.odb $(FGD_BUILD)/signature/final
 	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/final.tcl,8_final)

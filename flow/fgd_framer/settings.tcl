@@ -80,8 +80,10 @@ set hold_buffer_percent  30
 # Route and fill
 # ----------------------------------------------------------------------------
 
-# M1 holds the rails and the cell pins, so detailed routing starts on M2
-set route_adjustment     0.25
+# M1 holds the rails and the cell pins, so detailed routing starts on M2.
+# Pin access crowds M2 and M3, so global routing keeps more of them free.
+set route_adjustments    {M2 0.55 M3 0.45 M4 0.2 M5 0.2 M6 0.2}
+set route_threads        8
 set route_bottom_layer   M2
 set route_top_layer      M6
 set fill_cells {
