@@ -2,22 +2,7 @@
 # check_clock_tree.tcl : clock insertion, skew and port-register spread
 # ============================================================================
 
-# ----------------------------------------------------------------------------
-# Limits (ps)
-# ----------------------------------------------------------------------------
-
-proc limit {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
-
-# Lajes-FGD Design Specification, section 5.1, clock tree limits
-set core_insertion_limit [limit CORE_INSERTION_LIMIT_PS 595]
-set tx_insertion_limit   [limit TX_INSERTION_LIMIT_PS   350]
-set tx_skew_limit        [limit TX_SKEW_LIMIT_PS         80]
-set port_spread_limit    [limit PORT_SPREAD_LIMIT_PS     25]
+source [file join [file dirname [info script]] clock_limits.tcl]
 
 # ----------------------------------------------------------------------------
 # Level
@@ -62,16 +47,7 @@ estimate_parasitics -placement
 # Sink latencies
 # ----------------------------------------------------------------------------
 
-# Latency in ps of the rising clock at a pin, early and late at the slow
-# corner, with the SDC derates applied
-proc pin_latency {pin side} {
-    set vertex [lindex [$pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    if {$path eq "NULL" || $path eq ""} {
-        return ""
-    }
-    return [expr {[$path arrival] * 1e12}]
-}
+report_wns > /dev/null
 
 # Register clock pins, and any macro input that a clock reaches
 set sink_pins [all_registers -clock_pins]
@@ -107,22 +83,6 @@ foreach pin $sink_pins {
 # ----------------------------------------------------------------------------
 # Reporting
 # ----------------------------------------------------------------------------
-
-set failures 0
-
-proc limit_check {name figure limit} {
-    global failures
-    if {$figure > $limit} {
-        puts [format "FAIL  %-28s %6.1f ps, limit %.1f ps" $name $figure $limit]
-        incr failures
-    } else {
-        puts [format "pass  %-28s %6.1f ps, limit %.1f ps" $name $figure $limit]
-    }
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
 
 puts "check_clock_tree: $level, $database_file, slow corner, [dict size $sinks] clocks"
 if {$unclocked} {
@@ -160,16 +120,14 @@ dict for {clock members} $sinks {
 
 puts ""
 if {![dict exists $sinks core_clk]} {
-    puts "FAIL  core_clk reaches no sink"
-    incr failures
+    run_failure "core_clk reaches no sink"
 } else {
     limit_check "core_clk insertion" [dict get $insertion core_clk] $core_insertion_limit
 }
 
 set tx_clocks [lsearch -all -inline -glob [dict keys $sinks] tx_clk*]
 if {![llength $tx_clocks]} {
-    puts "FAIL  no tx_clk reaches a sink"
-    incr failures
+    run_failure "no tx_clk reaches a sink"
 }
 foreach clock $tx_clocks {
     limit_check "$clock insertion" [dict get $insertion $clock] $tx_insertion_limit
@@ -257,8 +215,7 @@ foreach {group direction ports} $port_groups {
 puts ""
 dict for {name spread} $spreads {
     if {$spread eq ""} {
-        puts "FAIL  $name port registers not found"
-        incr failures
+        run_failure "$name port registers not found"
     } else {
         limit_check "$name spread" $spread $port_spread_limit
     }
@@ -268,9 +225,4 @@ dict for {name spread} $spreads {
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts ""
-if {$failures} {
-    puts "check_clock_tree: FAIL, limits missed: $failures"
-    exit 1
-}
-puts "check_clock_tree: PASS"
+verdict

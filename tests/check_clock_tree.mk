@@ -4,6 +4,7 @@
 
 CLOCK_TREE_BUILD  := build/clock_tree
 CLOCK_TREE_SCRIPT := scripts/check_clock_tree.tcl
+CLOCK_TREE_DEPS   := $(CLOCK_TREE_SCRIPT) scripts/clock_limits.tcl
 
 # $(call clock_tree_check,LEVEL,DATABASE,LOG,LIMIT_OVERRIDES), a shell command
 define clock_tree_check
@@ -12,7 +13,8 @@ define clock_tree_check
 	    DESIGN_SETTINGS=flow/$(1)/settings.tcl FLOW_COMMON=$(FLOW_COMMON) \
 	    openroad -exit -no_init -threads 4 -log $(3) $(CLOCK_TREE_SCRIPT) > /dev/null 2>&1; \
 	    status=$$?; \
-	    grep -E "^(pass|FAIL) |^check_clock_tree|^(clock|group) |^(core_clk|tx_clk|staging|transmit)|Error" $(3); \
+	    grep -E "^(PASS|FAIL) |^CHECK |^check_clock_tree|^(clock|group) |^(core_clk|tx_clk|staging|transmit)|Error" $(3); \
+	    grep -q "^CHECK PASS" $(3) || status=1; \
 	    exit $$status
 endef
 
@@ -22,7 +24,7 @@ endef
 # Levels
 # ----------------------------------------------------------------------------
 
-check-skew-fgd_framer: build/fgd_framer/6_cts.odb
+check-skew-fgd_framer: build/fgd_framer/6_cts.odb $(CLOCK_TREE_DEPS)
 	$(call clock_tree_check,fgd_framer,$<,$(CLOCK_TREE_BUILD)/fgd_framer.log,)
 
 # ----------------------------------------------------------------------------
@@ -30,10 +32,10 @@ check-skew-fgd_framer: build/fgd_framer/6_cts.odb
 # ----------------------------------------------------------------------------
 
 # A 5 ps tx_clk skew limit that no tree meets must fail on that rule alone
-check-skew-selftest: build/fgd_framer/6_cts.odb
+check-skew-selftest: build/fgd_framer/6_cts.odb $(CLOCK_TREE_DEPS)
 	@( $(call clock_tree_check,fgd_framer,$<,$(CLOCK_TREE_BUILD)/selftest.log,TX_SKEW_LIMIT_PS=5) ); \
 	    status=$$?; \
 	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: a 5 ps tx_clk skew limit passed"; exit 1; fi; \
-	    if ! grep -qE "^FAIL  tx_clk skew .*limit 5\.0 ps" $(CLOCK_TREE_BUILD)/selftest.log; then \
+	    if ! grep -qE "^FAIL  tx_clk skew .*limit <= 5\.0 ps" $(CLOCK_TREE_BUILD)/selftest.log; then \
 	        echo "SELFTEST FAIL: no tx_clk skew miss reported"; exit 1; fi; \
 	    echo "SELFTEST PASS: a 5 ps tx_clk skew limit is rejected"
