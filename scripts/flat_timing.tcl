@@ -160,13 +160,13 @@ proc partition_exceptions {files} {
 set exceptions [partition_exceptions $partition_sdc]
 puts "flat_timing: [llength $exceptions] partition crossing commands in each of [llength $partitions] instances"
 foreach instance $partitions {
-    current_instance $instance > /dev/null
+    current_instance $instance
     foreach command $exceptions {
         if {[catch {uplevel #0 $command} message]} {
             run_failure "constraints: $instance: $message"
         }
     }
-    current_instance > /dev/null
+    current_instance
 }
 
 # ----------------------------------------------------------------------------
@@ -276,20 +276,22 @@ foreach index {0 1 2 3 4 5 6 7} {
 # Hold inside the partitions
 # ----------------------------------------------------------------------------
 
-# Listed for comparison with the partition alone, where hold reads a few ps
-# better because its ports see an ideal driver and no top wiring
+# Register to register inside each instance, listed for comparison with the
+# partition alone, where hold reads a few ps better
 puts ""
-set partition_endpoints {}
-foreach pin [all_registers -data_pins] {
-    if {[regexp {^(u_framer\d)/} [get_full_name $pin] -> instance]} {
-        dict lappend partition_endpoints $instance $pin
+set partition_pins {}
+foreach {kind pins} [list to [all_registers -data_pins] from [all_registers -clock_pins]] {
+    foreach pin $pins {
+        if {[regexp {^(u_framer\d)/} [get_full_name $pin] -> instance]} {
+            dict lappend partition_pins "$instance $kind" $pin
+        }
     }
 }
 foreach instance $partitions {
     set path ""
-    if {[dict exists $partition_endpoints $instance]} {
-        set path [lindex [find_timing_paths -to [dict get $partition_endpoints $instance] \
-            -path_delay min -sort_by_slack] 0]
+    if {[dict exists $partition_pins "$instance to"] && [dict exists $partition_pins "$instance from"]} {
+        set path [lindex [find_timing_paths -from [dict get $partition_pins "$instance from"] \
+            -to [dict get $partition_pins "$instance to"] -path_delay min -sort_by_slack] 0]
     }
     if {$path eq ""} {
         puts [format "list  hold inside %-10s no path" $instance]

@@ -30,7 +30,7 @@ define flat_session
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
 	    FLOW_COMMON=$(FLOW_COMMON) \
-	    timeout 1800 sta -no_init -no_splash -exit -threads 4 $(FLAT_SCRIPT) > $(3)/flat_timing.log 2>&1; \
+	    timeout --foreground 1800 sta -no_init -no_splash -exit -threads 4 $(FLAT_SCRIPT) > $(3)/flat_timing.log 2>&1; \
 	status=$$?; \
 	grep -E "^(PASS|FAIL|list|note) |^      worst|^CHECK |^flat_timing: [0-9]|^(clock|core_clk|tx_clk)|^Error" $(3)/flat_timing.log; \
 	grep -q "^CHECK PASS" $(3)/flat_timing.log || status=1; \
