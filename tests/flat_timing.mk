@@ -23,13 +23,13 @@ FLAT_ESTIMATE_DIR      := build/flat/estimate
 SLVT_TOP_DB            ?= build/lajes_fgd/6_final.odb
 SLVT_PARTITION_DB      ?= build/fgd_framer/8_final.odb
 
-# $(call flat_session,MODE,CORNER,OUTPUT,ESTIMATE,SETTINGS), a shell command
+# $(call flat_session,MODE,CORNER,OUTPUT,ESTIMATE,OVERRIDES), a shell command
 define flat_session
 	mkdir -p $(3); \
-	$(5) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_ESTIMATE=$(4) BUILD_DIR=$(3) \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_ESTIMATE=$(4) BUILD_DIR=$(3) \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
-	    FLOW_COMMON=$(FLOW_COMMON) \
+	    FLOW_COMMON=$(FLOW_COMMON) $(5) \
 	    timeout --foreground 1800 sta -no_init -no_splash -exit -threads 4 $(FLAT_SCRIPT) > $(3)/flat_timing.log 2>&1; \
 	status=$$?; \
 	grep -E "^(PASS|FAIL|list|note) |^      worst|^CHECK |^flat_timing: [0-9]|^(clock|core_clk|tx_clk)|^Error" $(3)/flat_timing.log; \
