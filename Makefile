@@ -10,7 +10,8 @@ all:
 
 include flow/common/flow.mk
 include $(sort $(wildcard flow/*/rules.mk))
-include tests/fifo.mk tests/formal.mk tests/check_floorplan.mk tests/check_clock_tree.mk tests/xcheck.mk
+include tests/fifo.mk tests/formal.mk tests/check_floorplan.mk tests/check_clock_tree.mk tests/xcheck.mk \
+        tests/scan.mk tests/flat_timing.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
