@@ -22,6 +22,10 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 43 [get_clocks tx_clk*]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

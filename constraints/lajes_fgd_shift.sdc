@@ -17,6 +17,10 @@ create_clock -name scan_clk -period $scan_period [get_ports {scan_clk tx_clk*}]
 set_clock_uncertainty -setup 28 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

@@ -36,5 +36,5 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                           $(VIEWS_DIR)/fgd_framer.lef
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                          $(VIEWS_DIR)/fgd_framer.lib
+                          $(VIEWS_DIR)/fgd_framer_slow.lib
 export GDS_ALLOW_EMPTY  = fake.*

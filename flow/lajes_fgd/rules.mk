@@ -12,9 +12,12 @@ TOP_RTL      := $(addprefix rtl/, lajes_fgd.sv fgd_router.sv fgd_config.sv fgd_s
 TOP_COMMON   := $(FLOW_COMMON)/setup.tcl $(TOP_SETTINGS)
 
 # Partition views: the provisional outline until the partition flow writes
-# its abstract, then FRAMER_VIEWS=<folder with fgd_framer.lef and .lib>
+# its own, then FRAMER_VIEWS=<folder with fgd_framer.lef and one
+# fgd_framer_CORNER.lib a corner>
 export FRAMER_VIEWS ?= $(TOP_BUILD)/views
-FRAMER_FILES := $(FRAMER_VIEWS)/fgd_framer.lef $(FRAMER_VIEWS)/fgd_framer.lib
+FRAMER_CORNERS := slow typical fast
+FRAMER_FILES := $(FRAMER_VIEWS)/fgd_framer.lef \
+                $(foreach corner,$(FRAMER_CORNERS),$(FRAMER_VIEWS)/fgd_framer_$(corner).lib)
 
 .PHONY: lajes_fgd-views lajes_fgd-synth lajes_fgd-floorplan lajes_fgd-pdn lajes_fgd-scan \
         lajes_fgd-place lajes_fgd-groute lajes_fgd-image lajes_fgd-early lajes_fgd-early-synth
@@ -52,7 +55,8 @@ $(TOP_BUILD)/signature/place: FORCE
 # Stages
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/views/fgd_framer.lef $(TOP_BUILD)/views/fgd_framer.lib &: $(TOP_FLOW)/framer_views.tcl
+$(TOP_BUILD)/views/fgd_framer.lef $(foreach corner,$(FRAMER_CORNERS),$(TOP_BUILD)/views/fgd_framer_$(corner).lib) &: \
+        $(TOP_FLOW)/framer_views.tcl
 	tclsh $< $(TOP_BUILD)/views
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/signature/synth

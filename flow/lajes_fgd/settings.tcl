@@ -8,7 +8,7 @@ set shift_sdc        constraints/lajes_fgd_shift.sdc
 
 set framer_views     $::env(FRAMER_VIEWS)
 set framer_lef       $framer_views/fgd_framer.lef
-set framer_lib       $framer_views/fgd_framer.lib
+set framer_lib       $framer_views/fgd_framer_slow.lib
 set sram_lef         $platform_dir/lef/fakeregfile_128x64.lef
 set sram_lib         $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 
