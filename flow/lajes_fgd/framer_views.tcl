@@ -4,9 +4,11 @@
 #
 # Used only until the partition flow writes its abstract from the routed
 # database. The outline is the planned core with its margin, and the pin
-# timing assumes registers at the pins behind a fixed core_clk tree, so
+# timing assumes registers at the pins with no internal clock latency, so
 # top-level figures read through these views are estimates. The files carry
 # the names of the partition's own views, one a corner, with equal content.
+# A latency here would be as long at FF as at SS, and would clock the
+# partition pins early there against the top's faster tree.
 #
 # usage: tclsh framer_views.tcl OUT_DIR
 
@@ -79,12 +81,6 @@ set clock_q_ps    90.0
 set out_slew_ps   25.0
 set pin_cap_ff     0.6
 set clock_cap_ff   2.0
-
-# Internal core_clk insertion, the middle of the 170 to 235 ps expected at
-# SS. As in a view written with propagated clocks, the register arcs
-# include it and the clock pin states it as a clock tree path, which the
-# top's tree builder balances against.
-set tree_latency  [dict create core_clk 200.0 tx_clk 0.0]
 
 # ----------------------------------------------------------------------------
 # Expand buses into bits
@@ -238,22 +234,12 @@ puts $lib "    is_macro_cell : true ;"
 puts $lib "    dont_touch : true ;"
 puts $lib "    dont_use : true ;"
 
-proc pin_body {lib name direction clock use} {
-    global setup_ps hold_ps clock_q_ps out_slew_ps pin_cap_ff clock_cap_ff tree_latency
+proc pin_body {lib direction clock use} {
+    global setup_ps hold_ps clock_q_ps out_slew_ps pin_cap_ff clock_cap_ff
     puts $lib "      direction : $direction ;"
     if {$use eq "clock"} {
         puts $lib "      clock : true ;"
         puts $lib "      capacitance : $clock_cap_ff ;"
-        if {[dict exists $tree_latency $name] && [dict get $tree_latency $name] > 0} {
-            foreach type {min_clock_tree_path max_clock_tree_path} {
-                puts $lib "      timing () {"
-                puts $lib "        timing_type : $type ;"
-                puts $lib "        timing_sense : positive_unate ;"
-                puts $lib "        cell_rise (scalar) { values (\"[dict get $tree_latency $name]\") ; }"
-                puts $lib "        cell_fall (scalar) { values (\"[dict get $tree_latency $name]\") ; }"
-                puts $lib "      }"
-            }
-        }
         return
     }
     if {$direction eq "input"} {
@@ -262,10 +248,8 @@ proc pin_body {lib name direction clock use} {
     if {$clock eq ""} {
         return
     }
-    set latency [dict get $tree_latency $clock]
     if {$direction eq "input"} {
-        foreach {type value} [list setup_rising [expr {$setup_ps - $latency}] \
-                                   hold_rising  [expr {$hold_ps + $latency}]] {
+        foreach {type value} [list setup_rising $setup_ps hold_rising $hold_ps] {
             puts $lib "      timing () {"
             puts $lib "        related_pin : \"$clock\" ;"
             puts $lib "        timing_type : $type ;"
@@ -277,8 +261,8 @@ proc pin_body {lib name direction clock use} {
         puts $lib "      timing () {"
         puts $lib "        related_pin : \"$clock\" ;"
         puts $lib "        timing_type : rising_edge ;"
-        puts $lib "        cell_rise (scalar) { values (\"[expr {$clock_q_ps + $latency}]\") ; }"
-        puts $lib "        cell_fall (scalar) { values (\"[expr {$clock_q_ps + $latency}]\") ; }"
+        puts $lib "        cell_rise (scalar) { values (\"$clock_q_ps\") ; }"
+        puts $lib "        cell_fall (scalar) { values (\"$clock_q_ps\") ; }"
         puts $lib "        rise_transition (scalar) { values (\"$out_slew_ps\") ; }"
         puts $lib "        fall_transition (scalar) { values (\"$out_slew_ps\") ; }"
         puts $lib "      }"
@@ -288,12 +272,12 @@ proc pin_body {lib name direction clock use} {
 foreach {name size direction face clock use} $ports {
     if {$size == 1} {
         puts $lib "    pin ($name) {"
-        pin_body $lib $name $direction $clock $use
+        pin_body $lib $direction $clock $use
         puts $lib "    }"
     } else {
         puts $lib "    bus ($name) {"
         puts $lib "      bus_type : ${name}_bus ;"
-        pin_body $lib $name $direction $clock $use
+        pin_body $lib $direction $clock $use
         puts $lib "    }"
     }
 }
