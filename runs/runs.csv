@@ -26,3 +26,5 @@ r24,da2f7c7,fgd_framer,route,114.4,0.0,-17.7,0,,,,global route figures as r22; 1
 r25,da2f7c7,fgd_framer,signoff,,,,,,,,signoff --only lock design bench coverage mutants size: 6 of 6 passed; lines and branches 100%; mutants 90% and 95% control; layout checks not run
 r26,aaedcfa,lajes_fgd,groute,7.1,0.0,10.1,0,,29953,,RTL of 91a2346 (packet register and gate-disable flops); placed +38.3 ps; router +354.3 and +444.6 ps; centre cut 1319 nets 30.3%; provisional partition view
 r27,da2f7c7,fgd_framer,route,,,,0,862,,,the r24 detailed route ended after its first optimization iteration without writing a database: 5523 violations after the 0th, 862 after the 1st (M2 eolKeepOut 228, M3 spacing 209); about 30 minutes an iteration on 4 threads
+r28,9ca9e07,fgd_framer,groute,84.3,0.0,-2.6,0,,17592,2735,global route adjustments M2 0.55 and M3 0.45 move demand to M4 and M5 (28% and 26%); 91 hold buffers in repair; hold -2.6 ps left at FF
+r29,9ca9e07,fgd_framer,final,87.8,0.0,-2.9,0,0,17592,2735,detailed route converged to 0 violations in 7 iterations (4465 after the 0th) in 52 minutes on 8 threads; flow estimate with one SPEF for both corners; GDS and one view a corner written
