@@ -10,6 +10,7 @@ TOP_RTL      := $(addprefix rtl/, lajes_fgd.sv fgd_router.sv fgd_config.sv fgd_s
                   fgd_sram_128x64.sv fgd_clock_root.sv fgd_clock_gate.sv fgd_clock_mux.sv \
                   fgd_reset_sync.sv fgd_sync.sv)
 TOP_COMMON   := $(FLOW_COMMON)/setup.tcl $(TOP_SETTINGS)
+TOP_LATE     := $(TOP_COMMON) $(TOP_FLOW)/corners.tcl $(TOP_SDC)
 
 # Partition views: the provisional outline until the partition flow writes
 # its own, then FRAMER_VIEWS=<folder with fgd_framer.lef and one
@@ -20,7 +21,8 @@ FRAMER_FILES := $(FRAMER_VIEWS)/fgd_framer.lef \
                 $(foreach corner,$(FRAMER_CORNERS),$(FRAMER_VIEWS)/fgd_framer_$(corner).lib)
 
 .PHONY: lajes_fgd-views lajes_fgd-synth lajes_fgd-floorplan lajes_fgd-pdn lajes_fgd-scan \
-        lajes_fgd-place lajes_fgd-groute lajes_fgd-image lajes_fgd-early lajes_fgd-early-synth
+        lajes_fgd-place lajes_fgd-cts lajes_fgd-groute lajes_fgd-image lajes_fgd-early \
+        lajes_fgd-early-synth
 
 lajes_fgd-views:     $(FRAMER_FILES)
 lajes_fgd-synth:     $(TOP_BUILD)/1_synth.v
@@ -28,6 +30,7 @@ lajes_fgd-floorplan: $(TOP_BUILD)/2_floorplan.odb
 lajes_fgd-pdn:       $(TOP_BUILD)/3_pdn.odb
 lajes_fgd-scan:      $(TOP_BUILD)/4_scan.odb
 lajes_fgd-place:     $(TOP_BUILD)/5_place.odb
+lajes_fgd-cts:       $(TOP_BUILD)/6_cts.odb
 lajes_fgd-groute:    $(TOP_BUILD)/reports/5_groute.congestion.txt
 lajes_fgd-image:     doc/images/lajes_fgd_placed.png
 
@@ -50,6 +53,9 @@ $(TOP_BUILD)/signature/scan: FORCE
 $(TOP_BUILD)/signature/place: FORCE
 	$(call signature,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON) \
 	    constraints/lajes_fgd_func.sdc)
+
+$(TOP_BUILD)/signature/cts: FORCE
+	$(call signature,$(TOP_FLOW)/cts.tcl $(TOP_LATE))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -74,6 +80,10 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/signature/scan
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/signature/place
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/place.tcl,5_place)
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/signature/cts
+	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/cts.tcl,6_cts)
+	@cat $(TOP_BUILD)/reports/6_cts.timing.txt $(TOP_BUILD)/reports/6_cts.branches.txt
 
 $(TOP_BUILD)/reports/5_groute.congestion.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/groute.tcl
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/groute.tcl,5_groute)

@@ -64,6 +64,25 @@ set place_density    0.45
 set root_gap         1.35
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer      BUFx12f_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_rc_layers      {M5 M6}
+set cts_split_buffer     BUFx16f_ASAP7_75t_L
+set cts_delay_buffer     BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Timing repair (ps)
+# ----------------------------------------------------------------------------
+
+set flow_corners         {slow fast}
+set setup_margin         10
+set hold_margin          5
+set hold_buffer_percent  30
+
+# ----------------------------------------------------------------------------
 # Views and queries shared by the stages
 # ----------------------------------------------------------------------------
 
