@@ -1,30 +1,56 @@
 # ============================================================================
-# groute.tcl : global route and crossbar congestion at the centre cut
+# groute.tcl : lajes_fgd global routing, repair and fill
 # ============================================================================
 
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(DESIGN_SETTINGS)
+source [file dirname [info script]]/corners.tcl
 
-read_db $build_dir/5_place.odb
-read_top_liberty
-read_sdc $func_sdc
+read_db $build_dir/6_cts.odb
+read_flow_corners $flow_corners
+read_flow_sdc
+
 set_flow_wire_rc
+set_wire_rc -clock -layers $clock_rc_layers
+set_flow_dont_use
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route \
-    -congestion_iterations 30 \
-    -congestion_report_file $report_dir/5_groute.overflow.rpt \
-    -allow_congestion \
+    -congestion_iterations  30 \
+    -congestion_report_file $report_dir/7_groute.overflow.rpt \
     -verbose
 
 estimate_parasitics -global_routing
-report_stage_timing 5_groute
+report_stage_timing 7_groute
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_groute_repair.overflow.rpt
+
+estimate_parasitics -global_routing
+report_clock_trees 7_groute $flow_corners
+report_stage_timing 7_groute_repair
+
+# The kit's LEF carries no antenna rules and no diode cell, so the check is
+# run for the record and nothing is repaired.
+check_antennas -report_file $report_dir/7_groute.antenna.rpt
 
 # ----------------------------------------------------------------------------
 # Centre cut of the router band
@@ -62,7 +88,7 @@ foreach net [$block getNets] {
     }
 }
 
-set table [open $report_dir/5_groute.congestion.txt w]
+set table [open $report_dir/7_groute.congestion.txt w]
 puts $table [format "Centre cut at x = %.2f um, router band below y = %.2f um" \
     [um $centre_x] [um $band_top]]
 puts $table [format "%-6s %8s %8s %8s %7s" layer pitch tracks nets usage]
@@ -86,4 +112,26 @@ puts $table [format "%-6s %8s %8d %8d %6.1f%%" total "" $total_tracks $total_net
     [expr {100.0 * $total_nets / $total_tracks}]]
 close $table
 
-puts "Congestion: [join [split [string trim [read [open $report_dir/5_groute.congestion.txt]]] \n] "\nCongestion: "]"
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill and decap go in ahead of detailed routing, so that the router sees
+# their M1 shapes. Each Vt in use needs its own filler, to match the implant
+# beside it (DPL-0050).
+set fill_masters {}
+foreach vt $vt_list {
+    foreach cell $fill_cells {
+        lappend fill_masters [regsub {_L$} $cell _[dict get $vt_tags $vt]]
+    }
+}
+filler_placement [lsort -unique $fill_masters]
+global_connect
+check_placement -verbose
+
+with_output_to_variable cell_usage { report_cell_usage -verbose }
+set usage_file [open $report_dir/7_groute.cells.txt w]
+puts $usage_file $cell_usage
+close $usage_file
+
+write_db $build_dir/7_groute.odb

@@ -21,8 +21,8 @@ FRAMER_FILES := $(FRAMER_VIEWS)/fgd_framer.lef \
                 $(foreach corner,$(FRAMER_CORNERS),$(FRAMER_VIEWS)/fgd_framer_$(corner).lib)
 
 .PHONY: lajes_fgd-views lajes_fgd-synth lajes_fgd-floorplan lajes_fgd-pdn lajes_fgd-scan \
-        lajes_fgd-place lajes_fgd-cts lajes_fgd-groute lajes_fgd-image lajes_fgd-early \
-        lajes_fgd-early-synth
+        lajes_fgd-place lajes_fgd-cts lajes_fgd-groute lajes_fgd-route lajes_fgd-final \
+        lajes_fgd-image lajes_fgd-early lajes_fgd-early-synth
 
 lajes_fgd-views:     $(FRAMER_FILES)
 lajes_fgd-synth:     $(TOP_BUILD)/1_synth.v
@@ -31,7 +31,9 @@ lajes_fgd-pdn:       $(TOP_BUILD)/3_pdn.odb
 lajes_fgd-scan:      $(TOP_BUILD)/4_scan.odb
 lajes_fgd-place:     $(TOP_BUILD)/5_place.odb
 lajes_fgd-cts:       $(TOP_BUILD)/6_cts.odb
-lajes_fgd-groute:    $(TOP_BUILD)/reports/5_groute.congestion.txt
+lajes_fgd-groute:    $(TOP_BUILD)/7_groute.odb
+lajes_fgd-route:     $(TOP_BUILD)/7_route.odb
+lajes_fgd-final:     $(TOP_BUILD)/8_final.odb
 lajes_fgd-image:     doc/images/lajes_fgd_placed.png
 
 # ----------------------------------------------------------------------------
@@ -56,6 +58,15 @@ $(TOP_BUILD)/signature/place: FORCE
 
 $(TOP_BUILD)/signature/cts: FORCE
 	$(call signature,$(TOP_FLOW)/cts.tcl $(TOP_LATE))
+
+$(TOP_BUILD)/signature/groute: FORCE
+	$(call signature,$(TOP_FLOW)/groute.tcl $(TOP_LATE))
+
+$(TOP_BUILD)/signature/route: FORCE
+	$(call signature,$(TOP_FLOW)/route.tcl $(TOP_COMMON))
+
+$(TOP_BUILD)/signature/final: FORCE
+	$(call signature,$(TOP_FLOW)/final.tcl $(TOP_LATE))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -85,8 +96,17 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/signature/cts
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/cts.tcl,6_cts)
 	@cat $(TOP_BUILD)/reports/6_cts.timing.txt $(TOP_BUILD)/reports/6_cts.branches.txt
 
-$(TOP_BUILD)/reports/5_groute.congestion.txt: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/groute.tcl
-	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/groute.tcl,5_groute)
+$(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/signature/groute
+	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/groute.tcl,7_groute)
+	@cat $(TOP_BUILD)/reports/7_groute_repair.timing.txt $(TOP_BUILD)/reports/7_groute.congestion.txt
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_groute.odb $(TOP_BUILD)/signature/route
+	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/route.tcl,7_route)
+	@grep -E "Number of violations" $(TOP_BUILD)/logs/7_route.log | tail -1
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/signature/final
+	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/final.tcl,8_final)
+	@cat $(TOP_BUILD)/reports/8_final.timing.txt $(TOP_BUILD)/reports/8_final.branches.txt
 
 doc/images/lajes_fgd_placed.png: export IMAGE := doc/images/lajes_fgd_placed.png
 doc/images/lajes_fgd_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image.py

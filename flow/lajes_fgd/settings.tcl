@@ -83,6 +83,21 @@ set hold_margin          5
 set hold_buffer_percent  30
 
 # ----------------------------------------------------------------------------
+# Route and fill
+# ----------------------------------------------------------------------------
+
+# Pin access crowds M2 and M3, so global routing keeps more of them free,
+# and the crossbar takes M4 to M7.
+set route_adjustments    {M2 0.55 M3 0.45 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_threads        4
+set route_bottom_layer   M2
+set route_top_layer      M7
+set fill_cells {
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+}
+
+# ----------------------------------------------------------------------------
 # Views and queries shared by the stages
 # ----------------------------------------------------------------------------
 
