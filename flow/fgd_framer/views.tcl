@@ -35,5 +35,6 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
     write_verilog $view_dir/$design_name.v
     file copy -force $build_dir/8_final.spef $view_dir/$design_name.spef
+    file copy -force $build_dir/8_final.gds  $view_dir/$design_name.gds
     puts "View: $view_dir/$design_name.lef"
 }
