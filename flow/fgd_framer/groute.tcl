@@ -39,7 +39,18 @@ global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold  -hold_margin  $route_hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_groute_repair.overflow.rpt
+
+# Legalizing the hold buffers reroutes the clock nets beside them, which
+# moves some skews between clock gates by several ps, so hold is repaired
+# once more on the new routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold  -hold_margin  $route_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_groute_repair.overflow.rpt
@@ -50,24 +61,6 @@ report_stage_timing 7_groute_repair
 # The kit's LEF carries no antenna rules and no diode cell, so the check is
 # run for the record and nothing is repaired.
 check_antennas -report_file $report_dir/7_groute.antenna.rpt
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Fill and decap go in ahead of detailed routing, so that the router sees
-# their M1 shapes instead of the fill being dropped beside finished wires.
-# Each Vt in use needs its own filler, to match the implant beside it
-# (DPL-0050).
-set fill_masters {}
-foreach vt $vt_list {
-    foreach cell $fill_cells {
-        lappend fill_masters [regsub {_L$} $cell _[dict get $vt_tags $vt]]
-    }
-}
-filler_placement [lsort -unique $fill_masters]
-global_connect
-check_placement -verbose
 
 with_output_to_variable cell_usage { report_cell_usage -verbose }
 set usage_file [open $report_dir/7_groute.cells.txt w]

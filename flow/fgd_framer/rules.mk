@@ -16,7 +16,7 @@ FGD_VIEWS    := $(FGD_BUILD)/views/fgd_framer.lef \
                 $(foreach corner,$(FGD_CORNERS),$(FGD_BUILD)/views/fgd_framer_$(corner).lib)
 
 .PHONY: fgd_framer-synth fgd_framer-floorplan fgd_framer-pdn fgd_framer-scan fgd_framer-place \
-        fgd_framer-cts fgd_framer-groute fgd_framer-route fgd_framer-eco fgd_framer-final fgd_framer-views fgd_framer-image \
+        fgd_framer-cts fgd_framer-groute fgd_framer-route fgd_framer-final fgd_framer-views fgd_framer-image \
         fgd_framer-signoff fgd_framer-early fgd_framer-fifo-sizing ci-flow early
 
 all:                  fgd_framer-place
@@ -29,7 +29,6 @@ fgd_framer-place:     $(FGD_BUILD)/5_place.odb
 fgd_framer-cts:       $(FGD_BUILD)/6_cts.odb
 fgd_framer-groute:    $(FGD_BUILD)/7_groute.odb
 fgd_framer-route:     $(FGD_BUILD)/7_route.odb
-fgd_framer-eco:       $(FGD_BUILD)/7_eco.odb
 fgd_framer-final:     $(FGD_BUILD)/8_final.odb
 fgd_framer-views:     $(FGD_VIEWS)
 fgd_framer-image:     doc/images/fgd_framer_routed.png
@@ -63,8 +62,8 @@ $(FGD_BUILD)/signature/groute: FORCE
 $(FGD_BUILD)/signature/route: FORCE
 	$(call signature,$(FGD_FLOW)/route.tcl $(FGD_COMMON))
 
-$(FGD_BUILD)/signature/eco: FORCE
-	$(call signature,$(FGD_FLOW)/eco.tcl $(FGD_LATE) $(FGD_SDC_shift))
+$(FGD_BUILD)/signature/groute_shift: FORCE
+	$(call signature,$(FGD_FLOW)/groute_shift.tcl $(FGD_LATE) $(FGD_SDC_shift))
 
 $(FGD_BUILD)/signature/final: FORCE
 	$(call signature,$(FGD_FLOW)/final.tcl $(FGD_LATE))
@@ -100,22 +99,15 @@ $(FGD_BUILD)/7_groute.odb: $(FGD_BUILD)/6_cts.odb $(FGD_BUILD)/signature/groute
 	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/groute.tcl,7_groute)
 	@cat $(FGD_BUILD)/reports/7_groute_repair.timing.txt
 
-$(FGD_BUILD)/7_route.odb: $(FGD_BUILD)/7_groute.odb $(FGD_BUILD)/signature/route
+$(FGD_BUILD)/7_groute_shift.odb: $(FGD_BUILD)/7_groute.odb $(FGD_BUILD)/signature/groute_shift
+	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/groute_shift.tcl,7_groute_shift)
+	@cat $(FGD_BUILD)/reports/7_groute_shift.timing.txt
+
+$(FGD_BUILD)/7_route.odb: $(FGD_BUILD)/7_groute_shift.odb $(FGD_BUILD)/signature/route
 	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/route.tcl,7_route)
 	@grep -E "Number of violations" $(FGD_BUILD)/logs/7_route.log | tail -1
 
-# Hold repair on the routed database, the functional mode and then shift
-$(FGD_BUILD)/7_eco_func.odb: export ECO_MODE = func
-$(FGD_BUILD)/7_eco_func.odb: $(FGD_BUILD)/7_route.odb $(FGD_BUILD)/signature/eco
-	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/eco.tcl,7_eco_func)
-	@grep -E "^ECO:|Number of violations" $(FGD_BUILD)/logs/7_eco_func.log | tail -2
-
-$(FGD_BUILD)/7_eco.odb: export ECO_MODE = shift
-$(FGD_BUILD)/7_eco.odb: $(FGD_BUILD)/7_eco_func.odb $(FGD_BUILD)/signature/eco
-	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/eco.tcl,7_eco)
-	@grep -E "^ECO:|Number of violations" $(FGD_BUILD)/logs/7_eco.log | tail -2
-
-$(FGD_BUILD)/8_final.odb: $(FGD_BUILD)/7_eco.odb $(FGD_BUILD)/signature/final
+$(FGD_BUILD)/8_final.odb: $(FGD_BUILD)/7_route.odb $(FGD_BUILD)/signature/final
 	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/final.tcl,8_final)
 	@cat $(FGD_BUILD)/reports/8_final.timing.txt
 

@@ -5,6 +5,7 @@
 set design_name      fgd_framer
 set func_sdc         constraints/fgd_framer_func.sdc
 set func_scan_sdc    constraints/fgd_framer_func_scan.sdc
+set shift_sdc        constraints/fgd_framer_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -75,6 +76,9 @@ set setup_margin         10
 # reads worse in flat timing than in the partition alone
 set hold_margin          6
 set hold_buffer_percent  30
+# Hold at global route keeps room for the few ps that legalization, the
+# detailed route and extraction take from it
+set route_hold_margin    12
 
 # ----------------------------------------------------------------------------
 # Route and fill
