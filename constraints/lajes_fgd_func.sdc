@@ -49,17 +49,18 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# The partition's view is the provisional one-corner outline until the
-# partition flow writes one view a corner, so it is derated as a typical-only
-# view as well.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fgd_framer]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fgd_framer]
-
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written with port_driver set to an empty string, because
+# the view would count the driver into every arc.
+if {![info exists port_driver]} {
+    set port_driver BUFx4_ASAP7_75t_R
+}
+if {$port_driver ne ""} {
+    set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -112,3 +113,18 @@ set_false_path -hold -from [get_ports core_rst_n]
 # asynchronous to every clock at the top. It is bounded to one tx period.
 set_max_delay $tx_period -ignore_clock_latency -from [get_ports tx_rst_n*]
 set_false_path -hold -from [get_ports tx_rst_n*]
+
+# ----------------------------------------------------------------------------
+# Crossings into the partitions' transmit side
+# ----------------------------------------------------------------------------
+
+# Every core_clk path that the partition view checks against tx_clkN ends in
+# partition N at its transmit reset synchronizer (the instance reset) or at
+# its first transmit-side scan flop. The partition bounds the first to one
+# core period without clock latency, which is repeated here. The second
+# shifts only in shift mode, where both ends run on scan_clk.
+foreach index {0 1 2 3 4 5 6 7} {
+    set_max_delay $core_period -ignore_clock_latency \
+        -from [get_clocks core_clk] -to [get_clocks tx_clk$index]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk$index]
+}

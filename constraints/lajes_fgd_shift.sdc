@@ -45,17 +45,18 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# The partition's view is the provisional one-corner outline until the
-# partition flow writes one view a corner, so it is derated as a typical-only
-# view as well.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fgd_framer]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fgd_framer]
-
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view is written with port_driver set to an empty string, because
+# the view would count the driver into every arc.
+if {![info exists port_driver]} {
+    set port_driver BUFx4_ASAP7_75t_R
+}
+if {$port_driver ne ""} {
+    set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

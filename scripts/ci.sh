@@ -18,7 +18,7 @@ groups=(
   "fifo|make --no-print-directory test-fifo"
   "xcheck|make --no-print-directory check-x check-x-selftest"
   "flow_partition|make --no-print-directory ci-flow fgd_framer-early check-floorplan-fgd_framer check-floorplan-selftest"
-  "early_top|make --no-print-directory lajes_fgd-early-synth"
+  "early_top|make --no-print-directory TOP_BUILD=build/lajes_fgd-early FRAMER_VIEWS=build/lajes_fgd-early/views lajes_fgd-early-synth"
 )
 
 # Launch

@@ -2,14 +2,13 @@
 
 include = "signoff/lajes_fgd.limits.toml"
 
-# Partition views: the provisional outline from flow/lajes_fgd/framer_views.tcl
-# until the partition flow writes its abstract and one Liberty view a corner
+# Partition views from the partition flow, one Liberty file a corner
 [vars]
-framer_lef  = "build/lajes_fgd/views/fgd_framer.lef"
-framer_gds  = "build/fgd_framer/6_final.gds"
-framer_slow = "build/lajes_fgd/views/fgd_framer.lib"
-framer_typ  = "build/lajes_fgd/views/fgd_framer.lib"
-framer_fast = "build/lajes_fgd/views/fgd_framer.lib"
+framer_lef  = "build/fgd_framer/views/fgd_framer.lef"
+framer_gds  = "build/fgd_framer/views/fgd_framer.gds"
+framer_slow = "build/fgd_framer/views/fgd_framer_slow.lib"
+framer_typ  = "build/fgd_framer/views/fgd_framer_typical.lib"
+framer_fast = "build/fgd_framer/views/fgd_framer_fast.lib"
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
@@ -18,8 +17,8 @@ design  = "design.json"
 
 [files]
 synth = "build/lajes_fgd/1_synth.v"
-odb   = "build/lajes_fgd/6_final.odb"
-gds   = "build/lajes_fgd/6_final.gds"
+odb   = "build/lajes_fgd/8_final.odb"
+gds   = "build/lajes_fgd/8_final.gds"
 
 [[mode]]
 name = "func"

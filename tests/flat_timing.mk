@@ -10,8 +10,8 @@ FLAT_DEPS              := $(FLAT_SCRIPT) scripts/clock_limits.tcl \
                           constraints/fgd_framer_shift.sdc
 FLAT_SESSIONS          := func/SS func/FF shift/SS shift/FF
 
-FLAT_TOP_NETLIST       ?= build/lajes_fgd/6_final.v
-FLAT_TOP_SPEF          ?= build/lajes_fgd/6_final.spef
+FLAT_TOP_NETLIST       ?= build/lajes_fgd/8_final.v
+FLAT_TOP_SPEF          ?= build/lajes_fgd/8_final.spef
 FLAT_PARTITION_NETLIST ?= build/fgd_framer/8_final.v
 FLAT_PARTITION_SPEF    ?= build/fgd_framer/8_final.spef
 
@@ -20,7 +20,7 @@ FLAT_TOP_DB            ?= build/lajes_fgd/5_place.odb
 FLAT_PARTITION_DB      ?= build/fgd_framer/7_groute.odb
 FLAT_ESTIMATE_DIR      := build/flat/estimate
 
-SLVT_TOP_DB            ?= build/lajes_fgd/6_final.odb
+SLVT_TOP_DB            ?= build/lajes_fgd/8_final.odb
 SLVT_PARTITION_DB      ?= build/fgd_framer/8_final.odb
 
 # $(call flat_session,MODE,CORNER,OUTPUT,ESTIMATE,OVERRIDES), a shell command

@@ -6,7 +6,7 @@ SHELL               := /bin/bash
 FLOW_HOME           ?= /opt/orfs/flow
 SCAN_BUILD          := build/scan
 
-SCAN_TOP_NETLIST    ?= build/lajes_fgd/6_final.v
+SCAN_TOP_NETLIST    ?= build/lajes_fgd/8_final.v
 SCAN_FRAMER_NETLIST ?= build/fgd_framer/8_final.v
 SCAN_TOP_REPORT     ?= build/lajes_fgd/reports/scan_chains.txt
 SCAN_FRAMER_REPORT  ?= build/fgd_framer/reports/scan_chains.txt

@@ -97,6 +97,13 @@ foreach gate [get_cells -hierarchical *u_region_gate*] {
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The tree builder and the branch balance rewire the root cells' clock
+# pins, and repair must neither clone nor resize them afterwards
+set root_cells [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $root_cells {
+    $inst setDoNotTouch 0
+}
+
 clock_tree_synthesis \
     -root_buf            $cts_root_buffer \
     -buf_list            $cts_buffers \
@@ -247,6 +254,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     puts [format "Balance pass %d: %d buffers, target %.1f ps" $pass \
         [tcl::mathop::+ {*}[dict values $counts]] $target]
+}
+
+foreach inst $root_cells {
+    $inst setDoNotTouch 1
 }
 
 # ----------------------------------------------------------------------------

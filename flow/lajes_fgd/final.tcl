@@ -28,17 +28,9 @@ foreach vt $vt_list {
     lappend cell_gds  $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
 }
 
-# The SRAM has no layout in the kit. The partition's own GDS is merged when
-# its view folder holds one; the provisional view has none, and the
-# partitions are then left empty with a warning from the merge.
+# The SRAM has no layout in the kit
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
-set framer_gds $framer_views/fgd_framer.gds
-if {[file exists $framer_gds]} {
-    lappend cell_gds $framer_gds
-} else {
-    set ::env(GDS_ALLOW_EMPTY) {fake.*|fgd_framer}
-    puts "GDS: no $framer_gds, the partitions stay empty"
-}
+lappend cell_gds $framer_views/fgd_framer.gds
 
 # The technology file takes its LEF paths relative to the DEF's folder
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \

@@ -74,6 +74,10 @@ proc enable_cells {icg} {
 set root_mux [root_cell u_clock_root.u_core_mux.u_mux]
 $root_mux setLocation [expr {$centre_x - [[$root_mux getMaster] getWidth] / 2}] [expr {$root_row * $row_step}]
 
+# Repair must neither clone nor resize a root cell, so that each instance
+# keeps exactly one gate beside its enable flop
+$root_mux setDoNotTouch 1
+
 foreach gate [lsort [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] \
         u_clock_root.u_region_gate*.u_icg]] {
     regexp {u_region_gate(\d+)} $gate -> index
@@ -81,6 +85,7 @@ foreach gate [lsort [lsearch -all -inline -glob [lmap inst [$block getInsts] {$i
     set offset [expr {$index < 4 ? -(4 - $index) * $slot : ($index - 3) * $slot}]
     set x [expr {$centre_x + $offset - $slot / 2}]
     $icg setLocation $x [expr {($root_row + 1) * $row_step}]
+    $icg setDoNotTouch 1
     set row [expr {$root_row + 2}]
     foreach cell [enable_cells $icg] {
         $cell setLocation $x [expr {$row * $row_step}]

@@ -11,17 +11,24 @@ TOP_RTL      := $(addprefix rtl/, lajes_fgd.sv fgd_router.sv fgd_config.sv fgd_s
                   fgd_reset_sync.sv fgd_sync.sv)
 TOP_COMMON   := $(FLOW_COMMON)/setup.tcl $(TOP_SETTINGS)
 TOP_LATE     := $(TOP_COMMON) $(TOP_FLOW)/corners.tcl $(TOP_SDC)
+TOP_ABSTRACT := $(TOP_BUILD)/abstract/lajes_fgd.lef \
+                $(foreach corner,slow typical fast,$(TOP_BUILD)/abstract/lajes_fgd_$(corner).lib)
 
-# Partition views: the provisional outline until the partition flow writes
-# its own, then FRAMER_VIEWS=<folder with fgd_framer.lef and one
-# fgd_framer_CORNER.lib a corner>
-export FRAMER_VIEWS ?= $(TOP_BUILD)/views
+# Partition views: the routed partition's own, one Liberty file a corner.
+# The stages up to routing are rebuilt when the partition's abstract
+# changes. A partition ECO that keeps its abstract changes only its timing
+# views and GDS, which the final and abstract stages take up again.
+# The synthesis-level checks of CI take the provisional outline of
+# framer_views.tcl (FRAMER_VIEWS=$(TOP_BUILD)/views) and need no routed
+# partition.
+export FRAMER_VIEWS ?= build/fgd_framer/views
 FRAMER_CORNERS := slow typical fast
-FRAMER_FILES := $(FRAMER_VIEWS)/fgd_framer.lef \
-                $(foreach corner,$(FRAMER_CORNERS),$(FRAMER_VIEWS)/fgd_framer_$(corner).lib)
+FRAMER_LEF     := $(FRAMER_VIEWS)/fgd_framer.lef
+FRAMER_LIBS    := $(foreach corner,$(FRAMER_CORNERS),$(FRAMER_VIEWS)/fgd_framer_$(corner).lib)
+FRAMER_FILES   := $(FRAMER_LEF) $(FRAMER_LIBS)
 
 .PHONY: lajes_fgd-views lajes_fgd-synth lajes_fgd-floorplan lajes_fgd-pdn lajes_fgd-scan \
-        lajes_fgd-place lajes_fgd-cts lajes_fgd-groute lajes_fgd-route lajes_fgd-final \
+        lajes_fgd-place lajes_fgd-cts lajes_fgd-groute lajes_fgd-route lajes_fgd-final lajes_fgd-abstract \
         lajes_fgd-image lajes_fgd-early lajes_fgd-early-synth
 
 lajes_fgd-views:     $(FRAMER_FILES)
@@ -34,6 +41,7 @@ lajes_fgd-cts:       $(TOP_BUILD)/6_cts.odb
 lajes_fgd-groute:    $(TOP_BUILD)/7_groute.odb
 lajes_fgd-route:     $(TOP_BUILD)/7_route.odb
 lajes_fgd-final:     $(TOP_BUILD)/8_final.odb
+lajes_fgd-abstract:  $(TOP_ABSTRACT)
 lajes_fgd-image:     doc/images/lajes_fgd_placed.png
 
 # ----------------------------------------------------------------------------
@@ -41,7 +49,7 @@ lajes_fgd-image:     doc/images/lajes_fgd_placed.png
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/signature/synth: FORCE $(FRAMER_FILES)
-	$(call signature,$(TOP_RTL) $(TOP_FLOW)/config.mk $(FLOW_COMMON)/synth.mk $(FRAMER_FILES))
+	$(call signature,$(TOP_RTL) $(TOP_FLOW)/config.mk $(FLOW_COMMON)/synth.mk $(FRAMER_LEF))
 
 $(TOP_BUILD)/signature/floorplan: FORCE
 	$(call signature,$(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) constraints/lajes_fgd_func.sdc)
@@ -54,19 +62,22 @@ $(TOP_BUILD)/signature/scan: FORCE
 
 $(TOP_BUILD)/signature/place: FORCE
 	$(call signature,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON) \
-	    constraints/lajes_fgd_func.sdc)
+	    constraints/lajes_fgd_func.sdc $(FRAMER_LEF))
 
 $(TOP_BUILD)/signature/cts: FORCE
-	$(call signature,$(TOP_FLOW)/cts.tcl $(TOP_LATE))
+	$(call signature,$(TOP_FLOW)/cts.tcl $(TOP_LATE) $(FRAMER_LEF))
 
 $(TOP_BUILD)/signature/groute: FORCE
-	$(call signature,$(TOP_FLOW)/groute.tcl $(TOP_LATE))
+	$(call signature,$(TOP_FLOW)/groute.tcl $(TOP_LATE) $(FRAMER_LEF))
 
 $(TOP_BUILD)/signature/route: FORCE
 	$(call signature,$(TOP_FLOW)/route.tcl $(TOP_COMMON))
 
-$(TOP_BUILD)/signature/final: FORCE
-	$(call signature,$(TOP_FLOW)/final.tcl $(TOP_LATE))
+$(TOP_BUILD)/signature/abstract: FORCE
+	$(call signature,$(TOP_FLOW)/views.tcl $(TOP_LATE) $(FRAMER_LIBS))
+
+$(TOP_BUILD)/signature/final: FORCE $(FRAMER_VIEWS)/fgd_framer.gds
+	$(call signature,$(TOP_FLOW)/final.tcl $(TOP_LATE) $(FRAMER_LIBS) $(FRAMER_VIEWS)/fgd_framer.gds)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -108,6 +119,13 @@ $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/signature/final
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/final.tcl,8_final)
 	@cat $(TOP_BUILD)/reports/8_final.timing.txt $(TOP_BUILD)/reports/8_final.branches.txt
 
+# One openroad session a corner, the abstract with the slow one
+$(TOP_BUILD)/abstract/lajes_fgd.lef: $(TOP_BUILD)/abstract/lajes_fgd_slow.lib
+
+$(TOP_BUILD)/abstract/lajes_fgd_%.lib: export VIEW_CORNER = $*
+$(TOP_BUILD)/abstract/lajes_fgd_%.lib: $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/signature/abstract
+	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/views.tcl,abstract_$*)
+
 doc/images/lajes_fgd_placed.png: export IMAGE := doc/images/lajes_fgd_placed.png
 doc/images/lajes_fgd_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image.py
 	mkdir -p $(@D)
@@ -124,4 +142,6 @@ lajes_fgd-early: $(TOP_BUILD)/5_place.odb
 # level that CI does not place
 lajes_fgd-early-synth: $(TOP_BUILD)/1_synth.v
 	signoff run signoff/lajes_fgd.toml -j $(NUM_CORES) --early $(TOP_BUILD)/1_synth.v \
+	    -D framer_lef=$(FRAMER_LEF) -D framer_slow=$(FRAMER_VIEWS)/fgd_framer_slow.lib \
+	    -D framer_typ=$(FRAMER_VIEWS)/fgd_framer_typical.lib -D framer_fast=$(FRAMER_VIEWS)/fgd_framer_fast.lib \
 	    --out build/signoff/lajes_fgd.early-synth

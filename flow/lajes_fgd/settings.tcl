@@ -89,7 +89,7 @@ set hold_buffer_percent  30
 # Pin access crowds M2 and M3, so global routing keeps more of them free,
 # and the crossbar takes M4 to M7.
 set route_adjustments    {M2 0.55 M3 0.45 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set route_threads        4
+set route_threads        8
 set route_bottom_layer   M2
 set route_top_layer      M7
 set fill_cells {
