@@ -45,6 +45,14 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
+# The provisional partition outline of the synthesis-level checks (library
+# fgd_framer) has one view for every corner and takes the same derate. The
+# routed partition's views, one a corner, take the global one.
+if {[llength [get_lib_cells -quiet fgd_framer/fgd_framer]]} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells fgd_framer/fgd_framer]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells fgd_framer/fgd_framer]
+}
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------

@@ -45,11 +45,11 @@ set m6_offset    0.513
 # name  width  direction  face  clock  use
 
 set ports {
-    scan_in          2    input   south  core_clk  signal
+    scan_in          2    input   south  tx_clk    signal
     scan_mode        1    input   south  {}        signal
     scan_en          1    input   south  {}        signal
     scan_clk         1    input   south  {}        clock
-    core_rst_n       1    input   south  core_clk  signal
+    core_rst_n       1    input   south  {core_clk tx_clk} signal
     cfg_start        1    input   south  core_clk  signal
     cfg_frame        8    input   south  core_clk  signal
     cfg_group_id     20   input   south  core_clk  signal
@@ -249,13 +249,15 @@ proc pin_body {lib direction clock use} {
         return
     }
     if {$direction eq "input"} {
-        foreach {type value} [list setup_rising $setup_ps hold_rising $hold_ps] {
-            puts $lib "      timing () {"
-            puts $lib "        related_pin : \"$clock\" ;"
-            puts $lib "        timing_type : $type ;"
-            puts $lib "        rise_constraint (scalar) { values (\"$value\") ; }"
-            puts $lib "        fall_constraint (scalar) { values (\"$value\") ; }"
-            puts $lib "      }"
+        foreach related $clock {
+            foreach {type value} [list setup_rising $setup_ps hold_rising $hold_ps] {
+                puts $lib "      timing () {"
+                puts $lib "        related_pin : \"$related\" ;"
+                puts $lib "        timing_type : $type ;"
+                puts $lib "        rise_constraint (scalar) { values (\"$value\") ; }"
+                puts $lib "        fall_constraint (scalar) { values (\"$value\") ; }"
+                puts $lib "      }"
+            }
         }
     } else {
         puts $lib "      timing () {"
