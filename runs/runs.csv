@@ -28,3 +28,7 @@ r26,aaedcfa,lajes_fgd,groute,7.1,0.0,10.1,0,,29953,,RTL of 91a2346 (packet regis
 r27,da2f7c7,fgd_framer,route,,,,0,862,,,the r24 detailed route ended after its first optimization iteration without writing a database: 5523 violations after the 0th, 862 after the 1st (M2 eolKeepOut 228, M3 spacing 209); about 30 minutes an iteration on 4 threads
 r28,9ca9e07,fgd_framer,groute,84.3,0.0,-2.6,0,,17592,2735,global route adjustments M2 0.55 and M3 0.45 move demand to M4 and M5 (28% and 26%); 91 hold buffers in repair; hold -2.6 ps left at FF
 r29,9ca9e07,fgd_framer,final,87.8,0.0,-2.9,0,0,17592,2735,detailed route converged to 0 violations in 7 iterations (4465 after the 0th) in 52 minutes on 8 threads; flow estimate with one SPEF for both corners; GDS and one view a corner written
+r30,e43b783,fgd_framer,signoff,87.8,0.0,-3.8,0,0,17592,2735,first whole sign-off run of the routed partition (r29): SIGNOFF FAIL on slack (hold -2.9 ps func FF on 6 endpoints and -3.8 ps shift FF on 8) and record (no runs/signoff.csv row); drc lvs ir routing clocks crossings equiv gatesim coverage mutants pass
+r31,e43b783,fgd_framer,eco,,,,,,,,post-route hold ECO (repair_timing -hold then incremental global and detailed route) on r29: 138 hold buffers and 912 nets cleared; the detailed route rose to 286441 violations and ended without a database twice; withdrawn
+r32,7531da1,fgd_framer,groute,85.6,0.0,11.3,0,,,,hold repaired twice at global route with a 12 ps margin and then in shift mode in its own stage (shift hold -2.9 before and +12.0 after); tx hold +12.2
+r33,2851d26,lajes_fgd,cts,16.6,0.0,-3.4,,,,,top tree on the routed partition's views (r29): core_clk 483.7 to 531.8 ps at SS (skew 48.2) and 273.2 to 337.1 ps at FF (63.9) with the partition's 192.8 ps and 127.8 ps added; 116 balance buffers; 4766 hold buffers; no regional gate cloned
