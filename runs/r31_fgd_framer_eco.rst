@@ -41,8 +41,9 @@ ended without writing a database::
 
 In a new session the incremental global route has no routing of its own to
 start from, so it appears to hand every net to the detailed router as
-changed. A second mode in the same session could not be read either, since
-the constraint helper that the SDC sources keeps one clock per name.
+changed. A second mode in the same session could not be read either,
+since the clock-arrival helper that the SDCs source found no scan_clk in
+the second mode (STA-0138).
 
 3. Fix
 ======
