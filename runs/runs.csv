@@ -32,3 +32,4 @@ r30,e43b783,fgd_framer,signoff,87.8,0.0,-3.8,0,0,17592,2735,first whole sign-off
 r31,e43b783,fgd_framer,eco,,,,,,,,post-route hold ECO (repair_timing -hold then incremental global and detailed route) on r29: 138 hold buffers and 912 nets cleared; the detailed route rose to 286441 violations and ended without a database twice; withdrawn
 r32,7531da1,fgd_framer,groute,85.6,0.0,11.3,0,,,,hold repaired twice at global route with a 12 ps margin and then in shift mode in its own stage (shift hold -2.9 before and +12.0 after); tx hold +12.2
 r33,2851d26,lajes_fgd,cts,16.6,0.0,-3.4,,,,,top tree on the routed partition's views (r29): core_clk 483.7 to 531.8 ps at SS (skew 48.2) and 273.2 to 337.1 ps at FF (63.9) with the partition's 192.8 ps and 127.8 ps added; 116 balance buffers; 4766 hold buffers; no regional gate cloned
+r34,2851d26,fgd_framer,final,106.7,0.0,0.3,0,0,18357,2791,routed again from the r32 database: 0 router violations after 6 iterations (46 minutes on 8 threads); 4985 repair buffers; flow timing after extraction with one SPEF for both corners; views and GDS written

@@ -39,9 +39,15 @@ read_db $database_file
 read_flow_corners slow
 read_flow_sdc
 
-set_flow_wire_rc
-set_wire_rc -clock -layers $clock_rc_layers
-estimate_parasitics -placement
+# A routed level is read with its extracted parasitics, a placed one with
+# the placement estimate
+if {[info exists ::env(CHECK_CLOCK_SPEF)] && $::env(CHECK_CLOCK_SPEF) ne ""} {
+    read_spef -corner slow $::env(CHECK_CLOCK_SPEF)
+} else {
+    set_flow_wire_rc
+    set_wire_rc -clock -layers $clock_rc_layers
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Sink latencies

@@ -24,8 +24,8 @@ endef
 # Levels
 # ----------------------------------------------------------------------------
 
-check-skew-fgd_framer: build/fgd_framer/6_cts.odb $(CLOCK_TREE_DEPS)
-	$(call clock_tree_check,fgd_framer,$<,$(CLOCK_TREE_BUILD)/fgd_framer.log,)
+check-skew-fgd_framer: build/fgd_framer/8_final.odb $(CLOCK_TREE_DEPS)
+	$(call clock_tree_check,fgd_framer,$<,$(CLOCK_TREE_BUILD)/fgd_framer.log,CHECK_CLOCK_SPEF=build/fgd_framer/8_final.spef)
 
 # ----------------------------------------------------------------------------
 # Self-test

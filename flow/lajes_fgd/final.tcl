@@ -67,6 +67,8 @@ foreach corner $flow_corners {
 read_flow_sdc
 report_clock_trees 8_final $flow_corners
 report_stage_timing 8_final
+source [file dirname [info script]]/router_paths.tcl
+report_router_paths 8_final
 check_antennas -report_file $report_dir/8_final.antenna.rpt
 
 with_output_to_variable cell_usage { report_cell_usage -verbose }

@@ -15,6 +15,55 @@ set_wire_rc -clock -layers $clock_rc_layers
 set_flow_dont_use
 
 # ----------------------------------------------------------------------------
+# Regional gate enables
+# ----------------------------------------------------------------------------
+
+# A regional gate's enable net also carries the scan input of the next flop
+# on its chain, which was stitched before the root cells moved beside their
+# gates. That branch gets a buffer of its own beside the gate, and the net
+# into ENA is left alone by repair.
+set block  [ord::get_db_block]
+
+# Electrical repair buffers scan_en and scan_mode into the root cells, so
+# they are released here. Setup repair then runs without gate cloning, so
+# that each instance keeps its one regional gate.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach gate [lsort [lmap inst [$block getInsts] {
+        expr {[string match u_clock_root.u_region_gate*.u_icg [$inst getName]] ? $inst : [continue]}}]] {
+    set enable [$gate findITerm ENA]
+    set net    [$enable getNet]
+    set loads  {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $enable} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads]} {
+        regexp {u_region_gate(\d)} [$gate getName] -> index
+        set buffer [odb::dbInst_create $block $buffer_master enable_branch_$index]
+        set branch [odb::dbNet_create $block enable_branch_$index]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        lassign [$gate getLocation] x y
+        $buffer setLocation $x [expr {$y + [dbu $row_height]}]
+        $buffer setPlacementStatus PLACED
+    }
+    $net setDoNotTouch 1
+}
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -36,9 +85,10 @@ report_stage_timing 7_groute
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
+
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement

@@ -77,7 +77,8 @@ $(TOP_BUILD)/signature/abstract: FORCE
 	$(call signature,$(TOP_FLOW)/views.tcl $(TOP_LATE) $(FRAMER_LIBS))
 
 $(TOP_BUILD)/signature/final: FORCE $(FRAMER_VIEWS)/fgd_framer.gds
-	$(call signature,$(TOP_FLOW)/final.tcl $(TOP_LATE) $(FRAMER_LIBS) $(FRAMER_VIEWS)/fgd_framer.gds)
+	$(call signature,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/router_paths.tcl $(TOP_LATE) $(FRAMER_LIBS) \
+	    $(FRAMER_VIEWS)/fgd_framer.gds)
 
 # ----------------------------------------------------------------------------
 # Stages
