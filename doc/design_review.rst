@@ -18,7 +18,7 @@ Rows R1 to R12 come from that review, rows S1 to S4 from a later reading of
 the same design, and row S5 from the partition's paced-source run. The last
 column names the testbench runs (``+test=NAME``),
 the partition bench ``fgd_framer_tb``, the reference model tests, make
-targets, sign-off items and run records (r01 to r21). Every run named there
+targets, sign-off items and run records (r01 to r37). Every run named there
 compares each output word of every instance with the bench's own frame
 model, and fails on a gap that the run does not expect. Coverage that does
 not exist yet is marked planned.
@@ -149,13 +149,11 @@ not exist yet is marked planned.
      - Serious
      - Each port-register group is held within 25 ps of its level's mean
        clock arrival.
-     - Run r21 places the partition's staging input register at 217 to
-       228 ps and its transmit output register at 163 to 172 ps (SS,
-       placement parasitics). Sign-off item ``clocks``, figure
-       ``port_skew_ns``, at SS and FF on the routed levels (planned).
-       ``make check-skew-fgd_framer`` holds the partition's groups to 25 ps
-       after its tree (3.6 ps and 7.6 ps on run r21); the top's groups wait
-       for the top's tree (planned)
+     - The partition's whole sign-off run r35 passes item ``clocks`` with
+       ``port_skew_ns`` 22.0 ps at SS and FF. ``make check-skew-fgd_framer``
+       on the routed partition (r34, extracted) gives spreads of 7.6 ps
+       (staging input) and 7.7 ps (transmit output) against 25 ps. The top's
+       figure is that of its own sign-off run (see the README)
    * - R11
      - The placed-cell budget of 8 x 19,000 + 18,000 = 170,000 left out SRAM
        input hold buffers, scan shift hold buffers, clock tree and port
@@ -165,9 +163,9 @@ not exist yet is marked planned.
        the placed total at the first synthesis and checked after the first
        routed run. A remaining miss is corrected with measured figures.
      - Runs r01 and r02 (511 cells per FIFO entry), r09 (partition
-       placed), r21 (partition tree and hold repair) and r19 (top placed),
-       compared in the Lajes-FGD Design Specification, section 9.
-       ``placed_cells`` of the first routed run at each level (planned)
+       placed), r34 (partition routed: 18,357 placed cells, ``placed_cells``
+       of sign-off run r35) and the top's routed run, compared in the
+       Lajes-FGD Design Specification, section 9. FIFO_DEPTH stays at 12
    * - R12
      - The router estimate put all 1,920 broadcast nets on M6 with LVT flops,
        but M6 holds about 1,000 tracks at the centre cut, and RVT flops give
@@ -179,7 +177,10 @@ not exist yet is marked planned.
      - Runs r14 and r19: no global-route overflow, 1,321 nets across the
        centre cut with M4 at 44.4%, and router paths of +231.5 ps (granule
        0 to instance 7) and +479.1 ps (7 to 0), on the provisional
-       partition view. The routed figures (planned)
+       partition view. On the routed partition's abstract the global route
+       has no overflow and M4 at 52.8% of the cut (run r37). The routed
+       router paths are written by ``lajes_fgd-final``
+       (``8_final.router.txt``)
    * - S1
      - The frame carried 656,640 payload bits of 696,320, which takes
        105.44 Gb/s at the nominal 111.81 Gb/s, while an OTUC slice supplies

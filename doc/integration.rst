@@ -9,10 +9,9 @@ Lajes-FGD Integration Notes
 1. Placement in the chip
 ========================
 
-Lajes-FGD (``lajes_fgd``) is a hard macro of 471.6 x 236.0 um for an 800G
-OTN line-card ASIC. The outline is that of run r10, derived from a
-provisional partition view, and can shrink once the top is derived again
-from the partition's own abstract. The chip holds two of them, one beside each coherent-module
+Lajes-FGD (``lajes_fgd``) is a hard macro of 437.1 x 218.7 um for an 800G
+OTN line-card ASIC, derived from the routed partition's own abstract of
+47.79 x 90.18 um. The chip holds two of them, one beside each coherent-module
 cage. The OTUCn framer lies to the south and drives the ingress link. The eight
 RS(544,514) encoders and their SerDes lane groups lie to the north, one above
 each partition. The core PLL and its loop filter sit in the block's
@@ -151,13 +150,10 @@ ports are timed in the shift mode only.
 6. Hand-off views
 =================
 
-The hand-off is GDS, LEF, Liberty, netlist, SPEF and SDC of ``lajes_fgd``
-for both modes, and the clock-tree report. The Makefile has no hand-off
-target yet. The top flow ends at global routing (``lajes_fgd-groute``), so
-no top-level view is built apart from the synthesized netlist and the
-committed constraints. The partition flow defines targets through its final
-database and views, but no recorded run has gone past its clock tree
-(run r21). The state of each view is given below.
+``make handoff`` collects the views of both levels in ``build/handoff``,
+with a SHA-256 manifest. Each level's views come from its final database,
+and every Liberty view is written in a session with one corner loaded and
+without a driving cell on the ports. The views are listed below.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -167,36 +163,29 @@ database and views, but no recorded run has gone past its clock tree
      - ``lajes_fgd``
      - ``fgd_framer``
    * - GDS
-     - Not built
-     - Written with the final database by ``fgd_framer-final``
-       (``build/fgd_framer/8_final.gds``)
+     - ``lajes_fgd.gds``, with the partitions' GDS merged
+     - ``fgd_framer.gds``
    * - LEF
-     - Not built
-     - ``fgd_framer-views`` (``build/fgd_framer/views/fgd_framer.lef``)
+     - ``lajes_fgd.lef``, abstract with every occupied layer blocked
+     - ``fgd_framer.lef``, the same
    * - Liberty
-     - Not built
-     - ``fgd_framer-views``, one view each at the slow, typical and fast
-       corners
+     - ``lajes_fgd_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``fgd_framer_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - Netlist
-     - ``lajes_fgd-synth`` gives the synthesized netlist without scan. The
-       final netlist is not built
-     - ``fgd_framer-synth`` without scan. No target names the final
-       netlist
+     - ``lajes_fgd.v``, with scan and clock tree
+     - ``fgd_framer.v``, the same
    * - SPEF
-     - Not built
-     - No target names it
+     - ``lajes_fgd.spef``, extracted by the flow with the kit's rules
+     - ``fgd_framer.spef``, the same
    * - SDC
-     - ``constraints/lajes_fgd_func.sdc`` and
-       ``constraints/lajes_fgd_shift.sdc``, committed
-     - ``constraints/fgd_framer_func.sdc``,
-       ``constraints/fgd_framer_func_scan.sdc`` and
-       ``constraints/fgd_framer_shift.sdc``, committed
+     - ``lajes_fgd_func.sdc`` and ``lajes_fgd_shift.sdc``
+     - ``fgd_framer_func.sdc``, ``fgd_framer_func_scan.sdc`` and
+       ``fgd_framer_shift.sdc``
    * - Clock-tree report
-     - Not built. The per-sink and per-branch report of ``core_clk`` and
-       the spread of each port-register group need the top's tree and the
-       planned skew script
-     - ``fgd_framer-cts`` prints the tree timing
-       (``build/fgd_framer/reports/6_cts.timing.txt``)
+     - ``lajes_fgd.clock_tree.rpt``: ``core_clk`` latency at every sink
+       and insertion per branch at SS and FF
+     - ``fgd_framer.clock_tree.rpt``: ``core_clk`` and ``tx_clk`` latency
+       at every register
 
 The kit ships ``fakeregfile_128x64`` without a layout, so its 16 instances
 will be empty cells in the GDS. The chip must place the real macro, with the

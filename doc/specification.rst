@@ -33,8 +33,7 @@ and are kept exactly.
      - ``lajes_fgd``, 29,825 placed cells of its own before its clock tree
        (run r19) and 16 SRAM macros
    * - Partition (eight copies)
-     - ``fgd_framer``, 17,328 placed cells after its clock tree and hold
-       repair (run r21)
+     - ``fgd_framer``, 18,357 placed cells after routing (run r34)
    * - Core clock
      - ``core_clk`` at both levels
    * - Transmit clocks
@@ -855,16 +854,16 @@ each figure.
      - r09
    * - Clock tree
      - 800, with port buffers
-     - about 470
-     - r21
-   * - Hold buffers
+     - 472
+     - r34
+   * - Repair buffers after routing, mostly hold on scan inputs
      - 1,000
-     - 3,379
-     - r21
-   * - Total placed
+     - 4,985
+     - r34
+   * - Total placed after routing
      - 18,300
-     - 17,328
-     - r21
+     - 18,357
+     - r34
 
 The cells of the top's own logic are given below in the same way. The top
 has no clock tree yet, so its hold buffers and tree are still at the planned

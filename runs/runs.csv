@@ -33,3 +33,6 @@ r31,e43b783,fgd_framer,eco,,,,,,,,post-route hold ECO (repair_timing -hold then 
 r32,7531da1,fgd_framer,groute,85.6,0.0,11.3,0,,,,hold repaired twice at global route with a 12 ps margin and then in shift mode in its own stage (shift hold -2.9 before and +12.0 after); tx hold +12.2
 r33,2851d26,lajes_fgd,cts,16.6,0.0,-3.4,,,,,top tree on the routed partition's views (r29): core_clk 483.7 to 531.8 ps at SS (skew 48.2) and 273.2 to 337.1 ps at FF (63.9) with the partition's 192.8 ps and 127.8 ps added; 116 balance buffers; 4766 hold buffers; no regional gate cloned
 r34,2851d26,fgd_framer,final,106.7,0.0,0.3,0,0,18357,2791,routed again from the r32 database: 0 router violations after 6 iterations (46 minutes on 8 threads); 4985 repair buffers; flow timing after extraction with one SPEF for both corners; views and GDS written
+r35,2851d26,fgd_framer,signoff,106.7,0.0,0.3,0,0,18357,2767,SIGNOFF PASS fgd_framer on r34: 26 checks passed; hold +0.3 ps func and shift FF; clock skew 40.5 ps; port skew 22.0 ps; IR drop 0.33%; DRC 0; power 7.07 mW; runs/signoff.csv recorded
+r36,ec58966,lajes_fgd,cts,17.8,0.0,-1.6,,,,,top rebuilt from synthesis on the r34 abstract: core_clk 488.7 to 537.0 ps at SS with the partition's 201.1 ps added (skew 48.3) and 277.9 to 331.7 ps at FF (53.8)
+r37,ec58966,lajes_fgd,groute,11.1,0.0,-2.7,0,,,,global route on the r34 abstract with no overflow; 657 hold buffers in repair leave -2.7 ps; centre cut 1409 nets 37.6% (M4 52.8%); regional gate enables isolated from their scan branch

@@ -9,6 +9,16 @@ source [file dirname [info script]]/corners.tcl
 read_db $build_dir/7_route.odb
 read_flow_corners $flow_corners
 
+# The tree's balance and SRAM buffers and the enable branch buffers share
+# their names with their output nets, which a Verilog netlist cannot hold
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Database and GDS
 # ----------------------------------------------------------------------------
