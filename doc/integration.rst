@@ -233,8 +233,34 @@ M5. The exact positions are given by the LEF.
 9. Test
 =======
 
-The block is full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``)
-of about 2,200 flops each. The shift mode holds ``scan_mode`` and ``scan_en``
-at 1 and clocks every flop from ``scan_clk``. The chains invert, because the
-kit's scan flop has only an inverted output. The reset synchronizer cells are
-not on any chain.
+The block is full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``).
+The shift mode holds ``scan_mode`` and ``scan_en`` at 1 and clocks every flop
+from ``scan_clk``. Each top chain runs through one chain of one partition,
+with a lockup latch where it passes between clock trees. The kit's scan flop
+has only an inverted output, so a chain inverts exactly when it holds an odd
+number of flops. The reset synchronizer flops (two at the top and two in each
+partition) are on no chain. The chains are listed below, as traced and
+shifted by ``make check-scan`` on the netlist of the top's global-route
+database (run r37) and the routed partition (run r34).
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Chains
+     - Partition
+     - Top flops
+     - Partition flops
+     - Length and output
+   * - 0, 2, 4, 6, 8, 10, 12, 14
+     - ``u_framer0`` to ``u_framer7``, chain 0
+     - 308
+     - 1,896
+     - 2,204, true
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - ``u_framer0`` to ``u_framer7``, chain 1
+     - 309
+     - 1,898
+     - 2,207, inverted
+
+The chains hold 35,288 scan flops in all.

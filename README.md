@@ -11,65 +11,75 @@ hardened partition `fgd_framer` each frame one instance.
 
 ![Placed top level](doc/images/lajes_fgd_placed.png)
 
-The placed top level (run r26): eight partitions on the north edge, the
-staging SRAMs below them, the router band and the PLL keep-out (red) on the
-south edge.
+The placed top level on the routed partition's abstract (the placement of
+runs r36 and r37): eight partitions on the north edge, the staging SRAMs
+below them, the router logic gathered around the trunk above the PLL
+keep-out (red) on the south edge. The routed partition is in
+`doc/images/fgd_framer_routed.png` (run r34).
 
 ## Status
 
 The figures on this page come from the runs named beside them; runs/runs.csv
 gives the commit of each run. The function figures (bench, coverage, mutants)
-come from the CI run of the commit that last changed this page's table,
-b0ad9d8 (`make ci` from a clean clone with an empty HOME: 7 passed, 0 failed, in 17 minutes).
+of the partition come from its whole sign-off run r35 (commit 2851d26 flow,
+RTL of e777f65); those of the top from the CI run of b0ad9d8.
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size with scan, and the partition is carried further through the clock
-tree. The RTL passes every run of the self-checking testbench. Timing, routing,
-power and the decks have not yet been judged by a whole sign-off run at either
-level.
+The partition `fgd_framer` is **signed off**: `signoff run
+signoff/fgd_framer.toml` gave SIGNOFF PASS on the routed database of run r34
+(run r35). The top `lajes_fgd` is **not signed off**. It is placed, its clock tree is
+built and it is globally routed on the routed partition's own views (runs
+r36 and r37), but its first detailed route had not finished when these figures
+were taken (r38), so it has no GDS, no extracted timing and no whole
+sign-off run yet. The open items, each with its figure, stand in
+`signoff/pending`.
 
-What is closed and what is open is listed below.
+The RTL is frozen at commit e777f65. Sustained throughput at n = 8 and n = 5
+and the stop and restart of one instance mid-traffic with the others
+bit-exact pass in the top-level testbench, and `signoff run --early` passes
+on both levels (partition on its placed database in CI, top on its placed
+database of this flow and on its synthesized netlist in CI). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 | Item | State |
 |---|---|
-| Interface and design specifications, review table, reference model | Closed for RTL: every review finding has its fix and its test |
-| RTL of both levels, full size (FIFO_DEPTH 12) | Complete; not yet frozen |
-| Top-level testbench, 12 runs, sustained throughput at n = 8 and n = 5 | Passes; instance stop and restart with the others bit-exact passes |
-| Coverage and mutants | Pass at both levels |
-| Partition unit bench, FIFO bench and FIFO pointer proofs | `fgd_framer_tb` and `make test-fifo` pass. `make proof-fifo` proved every depth from 8 to 12 (depth 11 in 16 minutes), but its last full rerun was stopped with depth 11 still running after 45 minutes, so it runs outside CI |
-| Partition flow: synthesis, floorplan, power grid, scan, placement, clock tree | Runs; timing met at SS and FF after the tree (r21) |
-| Partition routing | Open: global route without overflow (r22); the detailed route stopped after its first optimization iteration at 862 violations (r27) |
-| Top flow: synthesis, floorplan, power grid, scan, placement, global route | Runs on a provisional partition view; timing met at SS with ideal clocks (r26) |
-| Top clock tree, routing, power and IR drop, DRC, LVS | Open: not run |
-| Whole sign-off run of either level | Open: not run, so neither level is signed off |
-| Project scripts | `make check-skew-fgd_framer` measures the partition's clock latency, skew and port-register spread and passes on r21. `make check-x` (four-state Icarus run of the top: no control output unknown after reset) passes and runs in CI. Open: the top's clock figures, flat timing, scan shift simulation and the SLVT share (read below by a query of the databases) |
+| Interface and design specifications, review table, reference model | Closed: every review finding has its fix and its test or run |
+| RTL of both levels, full size (FIFO_DEPTH 12) | Frozen at e777f65 |
+| Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass |
+| Coverage and mutants, both levels | Pass; in CI |
+| Partition `fgd_framer`, RTL to GDS | Signed off (r35): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33% |
+| Top `lajes_fgd`, clock tree | Built (r36): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; 510.9 to 559.4 ps at SS and skew 48.5 ps after global route (r37) |
+| Top routing, GDS and whole sign-off run | Open: global route without overflow, setup +11.1 ps, hold -2.7 ps at FF (r37); detailed route unfinished (r38) |
+| Own scripts (`make signoff`) | Written, each with a self-test. Pass: partition clock check (r34), SLVT share (0%), scan shift through all 16 chains (netlist of r37), four-state check, floorplan check of both levels. Open: flat timing, the top's per-sink clock figures and gate-enable slack, which need the routed top |
+| Hand-off views (`make handoff`) | Partition views built (r34); the top's wait for its routed database |
+| Post-route ECO | Open: the scripted hold ECO on a routed database ran the router to 286,000 violations (r31) and was withdrawn; hold is closed ahead of detailed routing instead |
 
 ## Targets and measured figures
 
 The targets of the requirements are compared below with the latest measured
-figure and the run that gave it. Timing before the clock tree uses ideal
-clocks and is an estimate, as is every top figure that rests on the
-provisional partition view.
+figure and the run that gave it. Top figures that rest on the SRAM's
+typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +134.8 ps after the tree, SS and FF; top +7.1 ps at global route, SS | r21, r26 |
-| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition setup +215.8 ps placed | r09 |
-| Hold | 8 ps uncertainty | Partition +3.5 ps after the tree at SS and FF; top not judged (no tree) | r21 |
-| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified; every constrained path of the top met at global route | r26 |
-| Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met (tx_clk WNS +672 ps at the top) | r26 |
-| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Partition alone 174 to 234 ps at SS; top tree not built | r21 |
-| tx_clk insertion and skew | 350 ps and 80 ps a partition | 136 to 176 ps at SS (39.9 ps) | r21, check-skew-fgd_framer |
-| Starting utilization, partition | 58% | 57.6% (scan flop areas) | check-floorplan on r09 |
-| Channels | 12 um or narrower | 6.16 um | check-floorplan on r26 |
-| SLVT share | 32% of cells or fewer | 0% at both levels (RVT and LVT only) | query of r21 and r26 databases |
-| Static IR drop | 3% (2% top, 1% partition) | Not run | |
-| Layers | Partition M1 to M6, top M1 to M7, M8 and M9 power | Flow settings and pins hold them | check-floorplan on r09 and r26 |
-| Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | bench `workload`, `n5`, CI of b0ad9d8 |
-| Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | bench `workload`, CI of b0ad9d8 |
-| Coverage | 90% of lines and branches | Top 97.9% and 98.1%, partition 100% and 100% | signoff coverage, CI of b0ad9d8 |
-| Mutants | 85% of 30, 70% of 20 in control | Top 86.7% and 95%, partition 93.3% and 95% | signoff mutants, CI of b0ad9d8 |
-| Placed cells | about 170,000 | 168,577 (8 x 17,328 partition after the tree, 29,953 top before its tree) | r21, r26 |
+| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top +11.1 ps at global route | r35, r37 |
+| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +196.3 ps in the flow); top +403.6 ps at global route | r34, r37 |
+| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top -2.7 ps at global route | r35, r37 |
+| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified; met at global route | r37 |
+| Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r37 |
+| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Top tree with the partition's latency added: 488.7 to 537.0 ps at SS (48.3 ps), 277.9 to 331.7 ps at FF (53.8 ps); partition alone 167.6 to 240.5 ps | r36, check-skew-fgd_framer on r34 |
+| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps) | check-skew-fgd_framer on r34 |
+| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off) | r34, r35 |
+| Starting utilization, partition | 58% | 57.6% (scan flop areas); 69.5% after routing | check-floorplan, r35 |
+| Channels | 12 um or narrower | 6.21 um | check-floorplan-lajes_fgd on the r36 placement |
+| SLVT share | 32% of cells or fewer | 0% at both levels (LVT and RVT only) | check-slvt on r34 and the r37 database |
+| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top not run | r35 |
+| Layers | Partition M1 to M6, top M1 to M7, M8 and M9 power | Held by the flow settings and pins | check-floorplan |
+| Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | partition sign-off bench (top RTL), r35 |
+| Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r35 |
+| Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, CI of b0ad9d8 |
+| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, CI of b0ad9d8 |
+| Placed cells | about 170,000 | 183,644 (8 x 18,357 routed partitions, 36,788 top at global route) | r34, r37 |
+| Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan on the r37 netlist |
 
 ## Documents
 
@@ -78,9 +88,9 @@ provisional partition view.
 | doc/specification.rst | Design specification: data flow, rates, units, memories, clocks, floorplan, budgets, size |
 | doc/interface.rst | Interface specification: ports, registers, packets, frame format, instance control, resets |
 | doc/partition_budgets.rst | Port budgets of the partition, derived from the top floorplan |
-| doc/integration.rst | Integration notes for the chip |
+| doc/integration.rst | Integration notes for the chip, hand-off views and scan chains |
 | doc/design_review.rst | Review findings, fixes and the tests that cover them |
-| runs/ | Table of runs (runs.csv) and a record of each run that decided something |
+| runs/ | Table of runs (runs.csv), sign-off figures (signoff.csv) and a record of each run that decided something |
 
 ## Tools
 
@@ -92,31 +102,36 @@ signed off.
 |---|---|
 | signoff | Sign-off of both levels (`signoff/*.toml`) |
 | OpenROAD-flow-scripts ($FLOW_HOME) | Synthesis (Yosys with read_slang) |
-| OpenROAD | Floorplan, power grid, scan, placement, clock tree, routing |
-| Verilator, Icarus Verilog | Testbench and unit benches |
+| OpenROAD, OpenSTA | Floorplan, power grid, scan, placement, clock tree, routing, extraction, views, flat timing |
+| Verilator, Icarus Verilog | Testbench, unit benches, scan shift simulation, four-state check |
 | SymbiYosys | FIFO pointer proofs |
-| KLayout | Layout pictures, GDS |
-| Python 3 with pytest | Reference model and its tests |
+| KLayout | GDS and layout pictures |
+| Python 3 with pytest | Reference model and its tests, scan chain tracing |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks on both levels (the
-partition's coverage and mutants include its own bench `fgd_framer_tb`), the model tests, the FIFO unit
-bench, the four-state reset check, the partition flow through placement with its constraint checks, the
-floorplan and scan rule check, and `signoff run --early` on both levels, and
-closes with one line `ci: N passed, N failed`.
+command's lock, design, bench, coverage and mutant checks on both levels, the
+model tests, the FIFO unit bench, the four-state reset check, the partition
+flow through placement with its constraint checks, the floorplan and scan
+rule check, and `signoff run --early` on both levels, and closes with one
+line `ci: N passed, N failed`.
 
 | Target | Result |
 |---|---|
-| `make fgd_framer-place`, `make lajes_fgd-place` | Synthesis to placement of each level, a database a stage in `build/LEVEL/` |
-| `make fgd_framer-cts` | Partition clock tree |
-| `make lajes_fgd-groute` | Top global route and its congestion report |
-| `make proof-fifo` | SymbiYosys proofs of the FIFO Gray pointers at depths 8 to 12 (about 20 minutes, outside CI) |
-| `make test-fifo` | FIFO bench with a random-aperture synchronizer model |
-| `make check-floorplan-fgd_framer`, `make check-floorplan-lajes_fgd` | Floorplan and scan rule check of the placed levels |
-| `make check-skew-fgd_framer` | Clock insertion, skew and port-register spread of the partition after its tree |
+| `make signoff` | Both levels to GDS, both sign-off runs and every project check below, one result line each (several hours) |
+| `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes and clock-tree report of both levels in `build/handoff` |
+| `make fgd_framer-final`, `make lajes_fgd-final` | One level to GDS, a database a stage in `build/LEVEL/` |
+| `make fgd_framer-views`, `make lajes_fgd-abstract` | Abstract and one Liberty view a corner |
+| `make check-floorplan-fgd_framer`, `make check-floorplan-lajes_fgd` | Floorplan, utilization, channel and scan rules of the placed levels |
+| `make check-skew-fgd_framer` | Partition clock insertion, skew and port-register spread |
+| `make check-flat-timing` | Flat timing of both final netlists with their SPEF, both modes at SS and FF, with `core_clk` per branch, `tx_clk` per partition and the regional gate enables |
+| `make check-scan` | Scan shift simulation through all 16 chains of the final netlists |
+| `make check-slvt` | SLVT share of cells per level and overall |
 | `make check-x` | Four-state Icarus run of the top: no control output unknown after reset |
+| `make proof-fifo` | SymbiYosys proofs of the FIFO Gray pointers at depths 8 to 12 (outside CI) |
 | `make ci` | All of the CI checks |
 
-`build/` holds every generated file and is not committed.
+Each project check has a self-test target (`-selftest`) that feeds it a bad
+input and passes only when the check fails. `build/` holds every generated
+file and is not committed.
