@@ -30,8 +30,8 @@ and are kept exactly.
    * - Item
      - Name
    * - Top level
-     - ``lajes_fgd``, 29,825 placed cells of its own before its clock tree
-       (run r19) and 16 SRAM macros
+     - ``lajes_fgd``, 36,788 placed cells of its own at global route
+       (run r37) and 16 SRAM macros
    * - Partition (eight copies)
      - ``fgd_framer``, 18,357 placed cells after routing (run r34)
    * - Core clock
@@ -865,9 +865,9 @@ each figure.
      - 18,357
      - r34
 
-The cells of the top's own logic are given below in the same way. The top
-has no clock tree yet, so its hold buffers and tree are still at the planned
-figures.
+The cells of the top's own logic are given below in the same way, from the
+placement on the provisional outline (runs r10 to r19) and from the global
+route on the routed partition's abstract (run r37).
 
 .. list-table:: Cells of ``lajes_fgd``, partitions and SRAMs aside
    :header-rows: 1
@@ -881,59 +881,39 @@ figures.
      - 14,000 (4,600 flops)
      - 21,654 (4,892 flops)
      - r10
-   * - Repair buffers, mostly on the crossbar broadcast
-     - 5,000 to 9,000
-     - 4,568
-     - r13
-   * - Port buffers
-     - within 2,500, with the tree
-     - 2,354
-     - r13
-   * - Tie cells, mostly on the SRAM write masks, and lockup latches
-     -
-     - 1,046
-     - r13
-   * - Scan port buffers and a second repair pass
-     -
-     - 203
-     - r19
-   * - SRAM input hold buffers
-     - 1,300 to 2,600
-     - not built
-     -
-   * - Scan shift hold buffers
-     - 1,200
-     - not built
-     -
-   * - Clock tree
+   * - Repair buffers, hold buffers on SRAM and scan inputs included
+     - 7,500 to 12,800
+     - 12,624
+     - r37
+   * - Clock tree, balance buffers included
      - within 2,500, with the ports
-     - not built
-     -
-   * - Total placed
+     - 1,051
+     - r37
+   * - Total placed, fill and taps aside
      - 24,000 to 29,300
-     - 29,825 before the tree
-     - r19
+     - 36,788
+     - r37
 
-The measured total is 8 x 17,328 + 29,825 = 168,449 placed cells, against
-the planned 170,400 to 175,700. The top's SRAM input and scan shift hold
-buffers would add 2,500 to 3,800 cells at their planned figures, and its
-clock tree a few hundred more. Note that the partition needed 3.4 times its
-planned hold buffers, so the top's figure is the least certain part of the
-total.
+The measured total is 8 x 18,357 + 36,788 = 183,644 placed cells at the
+top's global route, against the planned 170,400 to 175,700. Hold buffers
+make most of the difference at both levels, because nearly every scan input
+needs one at the fast corner.
 
 The plan over-counted the partition's logic. Its FIFO costs 511 cells an
 entry instead of 330, because the 160 flops of an entry drive a 12-to-1 read
 mux and the scan flop gives only QN, which adds an inverter for about one bit
 in four. That adds about 2,170 cells, but the rest of the partition is 4,630
 cells smaller than planned, so the partition synthesizes 2,460 cells below
-the plan. Its hold buffers take most of that back, and the placed partition
-ends 970 cells below the plan. The top's own logic is 7,650 cells above its
-estimate, and its repair buffers fall below the planned repeaters.
+the plan. Its hold buffers take that back, and the routed partition ends 57
+cells above the plan. The top's own logic is 7,650 cells above its estimate,
+and its repair and hold buffers lie at the top of their planned range.
 
-FIFO_DEPTH stays at 12, because each entry is about 511 cells in a
-partition, or about 4,090 across the eight, and a smaller depth moves the
-total further from 170,000. The depth is checked again after the first
-routed run. Nothing is padded and no function is cut.
+FIFO_DEPTH is 12 in the frozen RTL. Each entry is about 511 cells in a
+partition, or about 4,090 across the eight, so a depth of 8 would bring the
+routed total from 183,644 to about 167,300, nearer the 170,000 of the
+requirements. That change is open: it needs the FIFO proofs and the
+partition's sign-off again, and the hold buffers that cause the excess stay
+with either depth. Nothing is padded and no function is cut.
 
 10. Verification and sign-off
 =============================

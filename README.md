@@ -51,6 +51,7 @@ changes need a reason from a report, a review or a failing test.
 | Top routing, GDS and whole sign-off run | Open: global route without overflow, setup +11.1 ps, hold -2.7 ps at FF (r37); detailed route unfinished (r38) |
 | Own scripts (`make signoff`) | Written, each with a self-test. Pass: partition clock check (r34), SLVT share (0%), scan shift through all 16 chains (netlist of r37), four-state check, floorplan check of both levels. Open: flat timing, the top's per-sink clock figures and gate-enable slack, which need the routed top |
 | Hand-off views (`make handoff`) | Partition views built (r34); the top's wait for its routed database |
+| Size against about 170,000 placed cells | Open: 183,644 at the top's global route, mostly hold buffers on scan inputs; FIFO_DEPTH 8 would give about 167,300 and needs the partition signed off again |
 | Post-route ECO | Open: the scripted hold ECO on a routed database ran the router to 286,000 violations (r31) and was withdrawn; hold is closed ahead of detailed routing instead |
 
 ## Targets and measured figures
