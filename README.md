@@ -22,7 +22,8 @@ keep-out (red) on the south edge. The routed partition is in
 The figures on this page come from the runs named beside them; runs/runs.csv
 gives the commit of each run. The function figures (bench, coverage, mutants)
 of the partition come from its whole sign-off run r35 (commit 2851d26 flow,
-RTL of e777f65); those of the top from the CI run of b0ad9d8.
+RTL of e777f65); those of the top from the CI run of dc90574 (`.ci/run`
+from a clean clone with an empty HOME: 7 passed, 0 failed, in 11 minutes).
 
 The partition `fgd_framer` is **signed off**: `signoff run
 signoff/fgd_framer.toml` gave SIGNOFF PASS on the routed database of run r34
@@ -77,8 +78,8 @@ typical-only view are estimates.
 | Layers | Partition M1 to M6, top M1 to M7, M8 and M9 power | Held by the flow settings and pins | check-floorplan |
 | Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | partition sign-off bench (top RTL), r35 |
 | Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r35 |
-| Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, CI of b0ad9d8 |
-| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, CI of b0ad9d8 |
+| Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, CI of dc90574 |
+| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, CI of dc90574 |
 | Placed cells | about 170,000 | 183,644 (8 x 18,357 routed partitions, 36,788 top at global route) | r34, r37 |
 | Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan on the r37 netlist |
 
