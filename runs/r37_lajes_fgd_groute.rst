@@ -60,9 +60,19 @@ at FF, from a staging write register into its SRAM, whose clock arrives
 taps, with 12,624 repair buffers, most of them hold buffers on scan inputs
 and SRAM inputs.
 
-3. Not finished
-===============
+3. Detailed route (run r38)
+===========================
 
-The detailed route of the top was started on eight threads and had not
-finished at the time of this record, so the top has no GDS, no extracted
-timing and no whole sign-off run.
+The detailed route of the top ran on eight threads, and its 0th iteration
+took 30.6 minutes of the router's own time at 21 to 23 GB::
+
+    [INFO DRT-0199]   Number of violations = 1662.
+    [INFO DRT-0267] cpu time = 03:50:22, elapsed time = 00:30:34, memory = 21149.31 (MB), peak = 23180.25 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The markers of the 0th iteration are mostly end-of-line keep-out on M2
+(1,923) and, unlike the partition, spacing on M1 (966). The route was stopped
+during its first optimization iteration, when the time for this run ended,
+so the top has no routed database, GDS, extracted timing or whole sign-off
+run. The M1 spacing markers are the first thing to read in the next run,
+since the partition had almost none.

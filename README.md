@@ -29,8 +29,8 @@ The partition `fgd_framer` is **signed off**: `signoff run
 signoff/fgd_framer.toml` gave SIGNOFF PASS on the routed database of run r34
 (run r35). The top `lajes_fgd` is **not signed off**. It is placed, its clock tree is
 built and it is globally routed on the routed partition's own views (runs
-r36 and r37), but its first detailed route had not finished when these figures
-were taken (r38), so it has no GDS, no extracted timing and no whole
+r36 and r37), but its first detailed route was stopped in its first optimization
+iteration with 1,662 violations left after the 0th (r38), so it has no GDS, no extracted timing and no whole
 sign-off run yet. The open items, each with its figure, stand in
 `signoff/pending`.
 
@@ -49,7 +49,7 @@ changes need a reason from a report, a review or a failing test.
 | Coverage and mutants, both levels | Pass; in CI |
 | Partition `fgd_framer`, RTL to GDS | Signed off (r35): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33% |
 | Top `lajes_fgd`, clock tree | Built (r36): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; 510.9 to 559.4 ps at SS and skew 48.5 ps after global route (r37) |
-| Top routing, GDS and whole sign-off run | Open: global route without overflow, setup +11.1 ps, hold -2.7 ps at FF (r37); detailed route unfinished (r38) |
+| Top routing, GDS and whole sign-off run | Open: global route without overflow, setup +11.1 ps, hold -2.7 ps at FF (r37); detailed route stopped after its 0th iteration at 1,662 violations (r38) |
 | Own scripts (`make signoff`) | Written, each with a self-test. Pass: partition clock check (r34), SLVT share (0%), scan shift through all 16 chains (netlist of r37), four-state check, floorplan check of both levels. Open: flat timing, the top's per-sink clock figures and gate-enable slack, which need the routed top |
 | Hand-off views (`make handoff`) | Partition views built (r34); the top's wait for its routed database |
 | Size against about 170,000 placed cells | Open: 183,644 at the top's global route, mostly hold buffers on scan inputs; FIFO_DEPTH 8 would give about 167,300 and needs the partition signed off again |
