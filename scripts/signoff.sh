@@ -16,7 +16,7 @@ summary="$out/summary.txt"
 steps=(
   "fgd_framer_layout|make --no-print-directory fgd_framer-final fgd_framer-views fgd_framer-image"
   "fgd_framer_signoff|signoff run signoff/fgd_framer.toml -j $NUM_CORES --out $out/fgd_framer"
-  "lajes_fgd_layout|make --no-print-directory lajes_fgd-final lajes_fgd-views lajes_fgd-image"
+  "lajes_fgd_layout|make --no-print-directory lajes_fgd-final lajes_fgd-abstract lajes_fgd-image"
   "lajes_fgd_signoff|signoff run signoff/lajes_fgd.toml -j $NUM_CORES --out $out/lajes_fgd"
   "floorplan|make --no-print-directory check-floorplan-fgd_framer check-floorplan-lajes_fgd check-floorplan-selftest"
   "clock_tree|make --no-print-directory check-skew-fgd_framer check-skew-selftest"
