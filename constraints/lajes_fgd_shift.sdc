@@ -83,6 +83,13 @@ set_input_delay  {*}$scan_outside -min 0    $data_inputs
 set_output_delay {*}$scan_outside -max 2000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0    [all_outputs]
 
+# The transmit outputs change from each partition's transmit tree, which
+# scan_clk reaches through the tx_clkN ports about 300 ps ahead of the core
+# tree that sets the mean arrival (-243 ps of hold at global route, r39).
+# The tester strobes them 2 ns before the next edge, so the earliest change
+# allowed is that strobe.
+set_output_delay {*}$scan_outside -min 2000 [get_ports {enc*_data[*] enc*_valid}]
+
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------

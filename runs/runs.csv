@@ -36,4 +36,4 @@ r34,2851d26,fgd_framer,final,106.7,0.0,0.3,0,0,18357,2791,routed again from the 
 r35,2851d26,fgd_framer,signoff,106.7,0.0,0.3,0,0,18357,2767,SIGNOFF PASS fgd_framer on r34: 26 checks passed; hold +0.3 ps func and shift FF; clock skew 40.5 ps; port skew 22.0 ps; IR drop 0.33%; DRC 0; power 7.07 mW; runs/signoff.csv recorded
 r36,ec58966,lajes_fgd,cts,17.8,0.0,-1.6,,,,,top rebuilt from synthesis on the r34 abstract: core_clk 488.7 to 537.0 ps at SS with the partition's 201.1 ps added (skew 48.3) and 277.9 to 331.7 ps at FF (53.8)
 r37,ec58966,lajes_fgd,groute,11.1,0.0,-2.7,0,,,,global route on the r34 abstract with no overflow; 657 hold buffers in repair leave -2.7 ps; centre cut 1409 nets 37.6% (M4 52.8%); regional gate enables isolated from their scan branch
-r38,e9a4d04,lajes_fgd,route,,,,0,1662,,,detailed route of the r37 database on 8 threads: pin access then a 0th iteration of 30.6 minutes left 1662 violations (M2 eolKeepOut 1923 and M1 spacing 966 among the markers); 21 to 23 GB; stopped during the 1st iteration at landing
+r38,e9a4d04,lajes_fgd,route,,,,0,1662,,,detailed route of the r37 database on 8 threads: pin access 1.5 minutes; the 0th iteration (30.6 minutes) left 9854 violations (M2 eolKeepOut 1923 and M1 spacing 966 among them) and the 1st (39.9 minutes) 1662 (M1 spacing 548 and M2 eolKeepOut 276); 21 to 24 GB; stopped at the start of the 2nd iteration at landing

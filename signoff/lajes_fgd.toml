@@ -43,10 +43,19 @@ output_ns = [0.0, 0.470]
 # In shift the tester drives and strobes every data port on scan_clk
 [[timing.port]]
 name      = ["ing_data", "ing_valid", "ing_sof", "ing_cfg", "scan_in",
-             "ing_ready", "sts_data", "sts_valid", "enc*_data", "enc*_valid", "scan_out"]
+             "ing_ready", "sts_data", "sts_valid", "scan_out"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The transmit outputs change in shift from each partition's transmit tree,
+# which scan_clk reaches through the tx_clkN ports about 300 ps ahead of the
+# core tree that sets the mean arrival. The tester strobes them 2 ns before
+# the next edge, so the earliest change allowed is that strobe, not the edge.
+[[timing.port]]
+name      = ["enc*_data", "enc*_valid"]
+modes     = ["shift"]
+output_ns = [2.0, 2.0]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -118,10 +118,10 @@ $(FGD_BUILD)/views/fgd_framer_%.lib: export VIEW_CORNER = $*
 $(FGD_BUILD)/views/fgd_framer_%.lib: $(FGD_BUILD)/8_final.odb $(FGD_BUILD)/signature/views
 	$(call openroad_stage,$(FGD_BUILD),$(FGD_SETTINGS),$(FGD_FLOW)/views.tcl,views_$*)
 
-doc/images/fgd_framer_routed.png: $(FGD_BUILD)/8_final.odb $(FGD_FLOW)/image.py
+doc/images/fgd_framer_routed.png: $(FGD_BUILD)/8_final.odb $(FLOW_COMMON)/gds_image.py
 	mkdir -p $(@D)
-	klayout -zz -rd gds=$(FGD_BUILD)/8_final.gds -rd image=$@ -rd width=520 \
-	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r $(FGD_FLOW)/image.py
+	klayout -zz -rd gds=$(FGD_BUILD)/8_final.gds -rd image=$@ -rd width=520 -rd metals=20,30,40,50,60 \
+	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r $(FLOW_COMMON)/gds_image.py
 
 # ----------------------------------------------------------------------------
 # FIFO depth sizing

@@ -15,24 +15,25 @@ set_wire_rc -clock -layers $clock_rc_layers
 set_flow_dont_use
 
 # ----------------------------------------------------------------------------
-# Regional gate enables
+# Root cells and regional gate enables
 # ----------------------------------------------------------------------------
 
-# A regional gate's enable net also carries the scan input of the next flop
-# on its chain, which was stitched before the root cells moved beside their
-# gates. That branch gets a buffer of its own beside the gate, and the net
-# into ENA is left alone by repair.
-set block  [ord::get_db_block]
+set block [ord::get_db_block]
 
-# Electrical repair buffers scan_en and scan_mode into the root cells, so
-# they are released here. Setup repair then runs without gate cloning, so
-# that each instance keeps its one regional gate.
+# The root cells are the only dont_touch instances (place.tcl, cts.tcl).
+# Electrical repair buffers scan_en and scan_mode into them, so they are
+# released here. Setup repair then runs without gate cloning, so that each
+# instance keeps its one regional gate.
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
         $inst setDoNotTouch 0
     }
 }
 
+# A regional gate's enable net also carries the scan input of the next flop
+# on its chain, which was stitched before the root cells moved beside their
+# gates. That branch gets a buffer of its own beside the gate, and the net
+# into ENA is left alone by repair.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach gate [lsort [lmap inst [$block getInsts] {
         expr {[string match u_clock_root.u_region_gate*.u_icg [$inst getName]] ? $inst : [continue]}}]] {
@@ -84,12 +85,26 @@ report_stage_timing 7_groute
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
+# Hold at global route keeps room for the few ps that legalization, the
+# detailed route and extraction take from it (the partition's margin too)
+set route_hold_margin 12
 
+global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold  -hold_margin  $route_hold_margin -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/7_groute_repair.overflow.rpt
+
+# Legalizing the hold buffers moved them and the routes beside them: r37
+# ended its one pass at +5.0 ps and read -2.7 ps at FF once legalized, so
+# hold is repaired once more on the new routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold  -hold_margin  $route_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_groute_repair.overflow.rpt
@@ -161,23 +176,6 @@ foreach name {M2 M4 M6} {
 puts $table [format "%-6s %8s %8d %8d %6.1f%%" total "" $total_tracks $total_nets \
     [expr {100.0 * $total_nets / $total_tracks}]]
 close $table
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Fill and decap go in ahead of detailed routing, so that the router sees
-# their M1 shapes. Each Vt in use needs its own filler, to match the implant
-# beside it (DPL-0050).
-set fill_masters {}
-foreach vt $vt_list {
-    foreach cell $fill_cells {
-        lappend fill_masters [regsub {_L$} $cell _[dict get $vt_tags $vt]]
-    }
-}
-filler_placement [lsort -unique $fill_masters]
-global_connect
-check_placement -verbose
 
 with_output_to_variable cell_usage { report_cell_usage -verbose }
 set usage_file [open $report_dir/7_groute.cells.txt w]

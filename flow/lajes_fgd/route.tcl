@@ -5,7 +5,7 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(DESIGN_SETTINGS)
 
-read_db $build_dir/7_groute.odb
+read_db $build_dir/7_groute_shift.odb
 set_thread_count $route_threads
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers

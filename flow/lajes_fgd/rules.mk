@@ -10,7 +10,9 @@ TOP_RTL      := $(addprefix rtl/, lajes_fgd.sv fgd_router.sv fgd_config.sv fgd_s
                   fgd_sram_128x64.sv fgd_clock_root.sv fgd_clock_gate.sv fgd_clock_mux.sv \
                   fgd_reset_sync.sv fgd_sync.sv)
 TOP_COMMON   := $(FLOW_COMMON)/setup.tcl $(TOP_SETTINGS)
-TOP_LATE     := $(TOP_COMMON) $(TOP_FLOW)/corners.tcl $(TOP_SDC)
+# The stages after placement read the functional SDC, and groute_shift the
+# shift SDC as well
+TOP_LATE     := $(TOP_COMMON) $(TOP_FLOW)/corners.tcl constraints/lajes_fgd_func.sdc
 TOP_ABSTRACT := $(TOP_BUILD)/abstract/lajes_fgd.lef \
                 $(foreach corner,slow typical fast,$(TOP_BUILD)/abstract/lajes_fgd_$(corner).lib)
 
@@ -28,7 +30,7 @@ FRAMER_LIBS    := $(foreach corner,$(FRAMER_CORNERS),$(FRAMER_VIEWS)/fgd_framer_
 FRAMER_FILES   := $(FRAMER_LEF) $(FRAMER_LIBS)
 
 .PHONY: lajes_fgd-views lajes_fgd-synth lajes_fgd-floorplan lajes_fgd-pdn lajes_fgd-scan \
-        lajes_fgd-place lajes_fgd-cts lajes_fgd-groute lajes_fgd-route lajes_fgd-final lajes_fgd-abstract \
+        lajes_fgd-place lajes_fgd-cts lajes_fgd-groute lajes_fgd-groute_shift lajes_fgd-route lajes_fgd-final lajes_fgd-abstract \
         lajes_fgd-image lajes_fgd-early lajes_fgd-early-synth
 
 lajes_fgd-views:     $(FRAMER_FILES)
@@ -39,10 +41,11 @@ lajes_fgd-scan:      $(TOP_BUILD)/4_scan.odb
 lajes_fgd-place:     $(TOP_BUILD)/5_place.odb
 lajes_fgd-cts:       $(TOP_BUILD)/6_cts.odb
 lajes_fgd-groute:    $(TOP_BUILD)/7_groute.odb
+lajes_fgd-groute_shift: $(TOP_BUILD)/7_groute_shift.odb
 lajes_fgd-route:     $(TOP_BUILD)/7_route.odb
 lajes_fgd-final:     $(TOP_BUILD)/8_final.odb
 lajes_fgd-abstract:  $(TOP_ABSTRACT)
-lajes_fgd-image:     doc/images/lajes_fgd_placed.png
+lajes_fgd-image:     doc/images/lajes_fgd_placed.png doc/images/lajes_fgd_routed.png
 
 # ----------------------------------------------------------------------------
 # Signatures
@@ -69,6 +72,9 @@ $(TOP_BUILD)/signature/cts: FORCE
 
 $(TOP_BUILD)/signature/groute: FORCE
 	$(call signature,$(TOP_FLOW)/groute.tcl $(TOP_LATE) $(FRAMER_LEF))
+
+$(TOP_BUILD)/signature/groute_shift: FORCE
+	$(call signature,$(TOP_FLOW)/groute_shift.tcl $(TOP_LATE) constraints/lajes_fgd_shift.sdc $(FRAMER_LEF))
 
 $(TOP_BUILD)/signature/route: FORCE
 	$(call signature,$(TOP_FLOW)/route.tcl $(TOP_COMMON))
@@ -112,7 +118,11 @@ $(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb $(TOP_BUILD)/signature/groute
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/groute.tcl,7_groute)
 	@cat $(TOP_BUILD)/reports/7_groute_repair.timing.txt $(TOP_BUILD)/reports/7_groute.congestion.txt
 
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_groute.odb $(TOP_BUILD)/signature/route
+$(TOP_BUILD)/7_groute_shift.odb: $(TOP_BUILD)/7_groute.odb $(TOP_BUILD)/signature/groute_shift
+	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/groute_shift.tcl,7_groute_shift)
+	@cat $(TOP_BUILD)/reports/7_groute_shift.timing.txt
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_groute_shift.odb $(TOP_BUILD)/signature/route
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/route.tcl,7_route)
 	@grep -E "Number of violations" $(TOP_BUILD)/logs/7_route.log | tail -1
 
@@ -131,6 +141,11 @@ doc/images/lajes_fgd_placed.png: export IMAGE := doc/images/lajes_fgd_placed.png
 doc/images/lajes_fgd_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/image.tcl $(TOP_FLOW)/image.py
 	mkdir -p $(@D)
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/image.tcl,5_image)
+
+doc/images/lajes_fgd_routed.png: $(TOP_BUILD)/8_final.odb $(FLOW_COMMON)/gds_image.py
+	mkdir -p $(@D)
+	klayout -zz -rd gds=$(TOP_BUILD)/8_final.gds -rd image=$@ -rd width=1200 -rd metals=20,30,40,50,60,70 \
+	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r $(FLOW_COMMON)/gds_image.py
 
 # ----------------------------------------------------------------------------
 # Checks

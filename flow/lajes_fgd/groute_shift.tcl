@@ -1,0 +1,77 @@
+# ============================================================================
+# groute_shift.tcl : lajes_fgd shift-mode hold repair and fill
+# ============================================================================
+
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(DESIGN_SETTINGS)
+source [file dirname [info script]]/corners.tcl
+
+read_db $build_dir/7_groute.odb
+read_flow_corners $flow_corners
+
+# In shift mode scan_clk drives the core root and, through each partition's
+# own mux, its transmit side, so the paths from top flops into the
+# partitions' tx-side pins (scan_in, core_rst_n) become same-clock paths
+# with a hold check. The functional repair of the last stage cannot see
+# them, and one session holds one mode.
+set ::clock_tree_built 1
+read_sdc $shift_sdc
+
+set_flow_wire_rc
+set_wire_rc -clock -layers $clock_rc_layers
+set_flow_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The regional-gate enable nets stay as groute.tcl left them
+foreach gate [instances_of ICGx1_ASAP7_75t_R] {
+    if {[string match u_clock_root.u_region_gate*.u_icg [$gate getName]]} {
+        [[$gate findITerm ENA] getNet] setDoNotTouch 1
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# As in groute.tcl: room for legalization, detailed route and extraction
+set route_hold_margin 12
+
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+report_stage_timing 7_groute_shift_before
+
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+
+global_route \
+    -congestion_iterations  30 \
+    -congestion_report_file $report_dir/7_groute_shift.overflow.rpt
+estimate_parasitics -global_routing
+report_stage_timing 7_groute_shift
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill and decap go in ahead of detailed routing, so that the router sees
+# their M1 shapes. Each Vt in use needs its own filler, to match the implant
+# beside it (DPL-0050).
+set fill_masters {}
+foreach vt $vt_list {
+    foreach cell $fill_cells {
+        lappend fill_masters [regsub {_L$} $cell _[dict get $vt_tags $vt]]
+    }
+}
+filler_placement [lsort -unique $fill_masters]
+global_connect
+check_placement -verbose
+
+with_output_to_variable cell_usage { report_cell_usage -verbose }
+set usage_file [open $report_dir/7_groute_shift.cells.txt w]
+puts $usage_file $cell_usage
+close $usage_file
+
+write_db $build_dir/7_groute_shift.odb
