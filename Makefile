@@ -47,5 +47,5 @@ handoff: fgd_framer-views lajes_fgd-abstract lajes_fgd-final
 	    $(TOP_SDC) $(HANDOFF)/lajes_fgd/
 	cat build/lajes_fgd/reports/8_final.clocks.rpt build/lajes_fgd/reports/8_final.branches.txt \
 	    > $(HANDOFF)/lajes_fgd/lajes_fgd.clock_tree.rpt
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@cat $(HANDOFF)/MANIFEST.sha256

@@ -37,3 +37,5 @@ r35,2851d26,fgd_framer,signoff,106.7,0.0,0.3,0,0,18357,2767,SIGNOFF PASS fgd_fra
 r36,ec58966,lajes_fgd,cts,17.8,0.0,-1.6,,,,,top rebuilt from synthesis on the r34 abstract: core_clk 488.7 to 537.0 ps at SS with the partition's 201.1 ps added (skew 48.3) and 277.9 to 331.7 ps at FF (53.8)
 r37,ec58966,lajes_fgd,groute,11.1,0.0,-2.7,0,,,,global route on the r34 abstract with no overflow; 657 hold buffers in repair leave -2.7 ps; centre cut 1409 nets 37.6% (M4 52.8%); regional gate enables isolated from their scan branch
 r38,e9a4d04,lajes_fgd,route,,,,0,1662,,,detailed route of the r37 database on 8 threads: pin access 1.5 minutes; the 0th iteration (30.6 minutes) left 9854 violations (M2 eolKeepOut 1923 and M1 spacing 966 among them) and the 1st (39.9 minutes) 1662 (M1 spacing 548 and M2 eolKeepOut 276); 21 to 24 GB; stopped at the start of the 2nd iteration at landing
+r39,cfeaafc,lajes_fgd,groute,11.8,0.0,12.0,0,,38231,,global route from the r36 tree with two hold repairs at a 12 ps margin (2061 then 39 buffers; 38231 top cells); shift-mode stage: before the strobe model the transmit outputs read -243.5 ps of hold against the core tree's mean arrival; with it +12.5 ps and no repair
+r40,cfeaafc,lajes_fgd,route,,,,0,0,,,detailed route of the r39 database on 8 threads in 1 h 49 min (08:10 to 09:59): the final marker report is empty and the one after the 5th iteration holds 6 M1 spacing markers at OAI22x1 pins; the stage log was cut off by a second copy of the stage started by mistake and stopped at once, so the counts of the earlier iterations are not kept

@@ -14,18 +14,19 @@ read_db $build_dir/3_pdn.odb
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 
-# Straps by net, as x centres in um
+# Straps by net, as {x_centre y_min y_max} in um
 proc m9_straps {net_name} {
-    set centres {}
+    set straps {}
     foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
                 continue
             }
-            lappend centres [um [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+            lappend straps [list [um [expr {([$wire xMin] + [$wire xMax]) / 2}]] \
+                [um [$wire yMin]] [um [$wire yMax]]]
         }
     }
-    return [lsort -real -unique $centres]
+    return [lsort -real -index 0 -unique $straps]
 }
 
 set height [um [$die dy]]
@@ -37,14 +38,20 @@ for {set y [expr {$bump_pitch / 2}]} {$y + $pad_size / 2 <= $height} {set y [exp
 foreach net {VDD VSS} {
     set points {}
     set last ""
-    foreach x [m9_straps $net] {
+    foreach strap [m9_straps $net] {
+        lassign $strap x y_min y_max
         if {$last ne "" && $x - $last < $bump_pitch - 1.0} {
             continue
         }
         set last $x
+        # A pad that overhangs the strap's end feeds it only where they
+        # overlap, so points beyond the end are left out
         foreach y $rows {
             foreach dy [list [expr {-$pad_size / 2 + 1}] 0 [expr {$pad_size / 2 - 1}]] {
-                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+                set point_y [expr {$y + $dy}]
+                if {$point_y >= $y_min && $point_y <= $y_max} {
+                    lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
+                }
             }
         }
     }

@@ -144,7 +144,7 @@ doc/images/lajes_fgd_placed.png: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/image.tcl 
 
 doc/images/lajes_fgd_routed.png: $(TOP_BUILD)/8_final.odb $(FLOW_COMMON)/gds_image.py
 	mkdir -p $(@D)
-	klayout -zz -rd gds=$(TOP_BUILD)/8_final.gds -rd image=$@ -rd width=1200 -rd metals=20,30,40,50,60,70 \
+	klayout -zz -rd gds=$(TOP_BUILD)/8_final.gds -rd image=$@ -rd width=1200 -rd metals=30,40 \
 	    -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -r $(FLOW_COMMON)/gds_image.py
 
 # ----------------------------------------------------------------------------
