@@ -153,7 +153,10 @@ ports are timed in the shift mode only.
 ``make handoff`` collects the views of both levels in ``build/handoff``,
 with a SHA-256 manifest. Each level's views come from its final database,
 and every Liberty view is written in a session with one corner loaded and
-without a driving cell on the ports. The views are listed below.
+without a driving cell on the ports. The views were last built from runs
+r34 (partition) and r40 (top); the top's are not signed off and carry the
+open items of the README (hold after extraction, the slew of the
+``scan_mode`` net). The views are listed below.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -240,8 +243,8 @@ with a lockup latch where it passes between clock trees. The kit's scan flop
 has only an inverted output, so a chain inverts exactly when it holds an odd
 number of flops. The reset synchronizer flops (two at the top and two in each
 partition) are on no chain. The chains are listed below, as traced and
-shifted by ``make check-scan`` on the netlist of the top's global-route
-database (run r37) and the routed partition (run r34).
+shifted by ``make check-scan`` on the final netlists of the routed top
+(run r40) and the routed partition (run r34).
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -56,3 +56,15 @@ repair has nothing to do.
 
 The stage signatures now name only the SDC that each stage reads, so the
 shift SDC rebuilds ``groute_shift`` and nothing before it.
+
+4. A trial without OAI22x1
+==========================
+
+Since the remaining router markers sat on OAI22x1 pins, the top was also
+built from synthesis to the shift-mode stage with OAI22x1 added to the
+barred cells (a separate build, not routed, not part of the flow). It
+synthesized to 24,554 cells against 25,956, and at global route it held
+37,071 cells besides fill and taps against 38,231, with setup +11.9 ps,
+hold +12.0 ps and no overflow; the centre cut carried 1,340 nets (35.8%)
+against 1,408. The r40 route of the flow's database ended clean, so the
+trial stays a candidate for the next full build of the top.

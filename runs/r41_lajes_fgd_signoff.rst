@@ -51,8 +51,9 @@ tree's arrivals from the estimate to extraction.
 3. Whole sign-off run (r41)
 ===========================
 
-``signoff run signoff/lajes_fgd.toml`` on the database of r40. Its lines
-are in ``runs/signoff.csv`` (``--record``).
+``signoff run signoff/lajes_fgd.toml`` on the database of r40, with the
+configuration of commit cfeaafc: SIGNOFF FAIL, 21 checks passed. Its
+figures are in ``runs/signoff.csv`` (``--record``).
 
 .. list-table::
    :header-rows: 1
@@ -89,12 +90,25 @@ are in ``runs/signoff.csv`` (``--record``).
      - The partitions' scan_in pins, tied to 0 in the RTL, are driven by
        the chains; the comparison now holds them at 0 as it holds scan_en
    * - ir
-     - Not run: four feed points lay off the M9 straps (the list was
+     - Not judged: four feed points lay off the M9 straps (the list was
        from an earlier outline, and one pad row overhangs the VSS straps'
-       ends). The list is generated again from the current grid, leaving
-       out points beyond a strap's end
-   * - drc, levels, goals, faults, record
-     - See the README for the last figures
+       ends). With the list generated again from the current grid, leaving
+       out points beyond a strap's end, a run of ``--only ir`` on the same
+       database reads 5.35% on VDD and 5.13% on VSS against 2%, worst at
+       the staging SRAMs of column 4 near the centre (37.5 mV)
+   * - drc, levels, goals
+     - Pass: no DRC marker in the merged GDS (the run took 57 minutes in
+       all, most of it in drc), the
+       partition's run r35 stands for its level, and the throughput goals
+       hold (gaps 0 at n = 8 and n = 5, ingress peak 1.0)
+   * - faults, record
+     - Not applicable: no fault is listed; the run's 17 figures are the
+       top's first rows in ``runs/signoff.csv``
+
+Its other figures: setup +18.9 ps at SS, 38,231 placed cells at 46.8%
+utilization, 653,818 um of wire with no router violation, power 227.9 mW on
+the bench's workload (198.4 mW of it in the macros, the partitions
+included), the top's own clock skew 87.0 ps and ``port_skew_ns`` 24.9 ps.
 
 4. Flat timing
 ==============

@@ -9,51 +9,61 @@ holds the word router, sixteen 128x64 register-file macros in eight staging
 columns, the configuration unit and the clock root. Eight copies of the
 hardened partition `fgd_framer` each frame one instance.
 
-![Placed top level](doc/images/lajes_fgd_placed.png)
+![Routed top level](doc/images/lajes_fgd_routed.png)
 
-The placed top level on the routed partition's abstract (the placement of
-runs r36 and r37): eight partitions on the north edge, the staging SRAMs
-below them, the router logic gathered around the trunk above the PLL
-keep-out (red) on the south edge. The routed partition is in
-`doc/images/fgd_framer_routed.png` (run r34).
+The routed top level (run r40, M3 and M4 only): eight partitions on the north
+edge, the staging SRAMs and their columns below them, the router logic's
+wiring around the trunk above the PLL keep-out (black) on the south edge.
+The placement is in `doc/images/lajes_fgd_placed.png` (run r36, carried on by r39 and r40),
+the routed partition in `doc/images/fgd_framer_routed.png` (run r34).
 
 ## Status
 
 The figures on this page come from the runs named beside them; runs/runs.csv
-gives the commit of each run. The function figures (bench, coverage, mutants)
-of the partition come from its whole sign-off run r35 (commit 2851d26 flow,
-RTL of e777f65); those of the top from the CI run of dc90574 (`.ci/run`
-from a clean clone with an empty HOME: 7 passed, 0 failed, in 11 minutes).
+gives the commit of each run, and runs/*.rst a record of each run that
+decided something. The function figures (bench, coverage, mutants) of the
+partition come from its whole sign-off run r35; those of the top from the
+top's whole sign-off run r41 (flow of commit cfeaafc, RTL of e777f65). CI
+of commit 07eb329 (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 13 minutes.
 
 The partition `fgd_framer` is **signed off**: `signoff run
 signoff/fgd_framer.toml` gave SIGNOFF PASS on the routed database of run r34
-(run r35). The top `lajes_fgd` is **not signed off**. It is placed, its clock tree is
-built and it is globally routed on the routed partition's own views (runs
-r36 and r37), but its first detailed route was stopped in its first optimization
-iteration with 1,662 violations left after the 0th (r38), so it has no GDS, no extracted timing and no whole
-sign-off run yet. The open items, each with its figure, stand in
-`signoff/pending`.
+(run r35). The top `lajes_fgd` is **not signed off**. It is routed with no
+router violations, written to GDS with the eight partitions, extracted, and
+its first whole sign-off run (r41) fails on hold after extraction (-17.8 ps
+in the functional mode, -22.3 ps in shift), on the slew of the unbuffered
+`scan_mode` net, on the clock-pin slew of 15 staging flops at TT, and on static IR drop:
+5.35% against 2% with the bump feed points, worst at the staging SRAMs near
+the centre. Flat
+timing across both levels also fails: setup -22.6 ps on a configuration
+path into the partitions, hold on the ingress ports, and in shift mode hold
+inside the partitions (-110.6 ps), whose transmit side takes scan_clk
+straight from the port while their core side hangs on the top's core tree.
+Each open item, with its figure, stands in `signoff/pending`.
 
 The RTL is frozen at commit e777f65. Sustained throughput at n = 8 and n = 5
 and the stop and restart of one instance mid-traffic with the others
 bit-exact pass in the top-level testbench, and `signoff run --early` passes
 on both levels (partition on its placed database in CI, top on its placed
-database of this flow and on its synthesized netlist in CI). Later RTL
+database of this flow and on its synthesized netlist in CI). No miss of
+these runs calls for an RTL change: each has a fix in the flow. Later RTL
 changes need a reason from a report, a review or a failing test.
 
 | Item | State |
 |---|---|
 | Interface and design specifications, review table, reference model | Closed: every review finding has its fix and its test or run |
 | RTL of both levels, full size (FIFO_DEPTH 12) | Frozen at e777f65 |
-| Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass |
-| Coverage and mutants, both levels | Pass; in CI |
+| Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass (r41) |
+| Coverage and mutants, both levels | Pass (r35, r41); in CI |
 | Partition `fgd_framer`, RTL to GDS | Signed off (r35): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33% |
-| Top `lajes_fgd`, clock tree | Built (r36): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; 510.9 to 559.4 ps at SS and skew 48.5 ps after global route (r37) |
-| Top routing, GDS and whole sign-off run | Open: global route without overflow, setup +11.1 ps, hold -2.7 ps at FF (r37); detailed route stopped after its 0th iteration at 1,662 violations (r38) |
-| Own scripts (`make signoff`) | Written, each with a self-test. Pass: partition clock check (r34), SLVT share (0%), scan shift through all 16 chains (netlist of r37), four-state check, floorplan check of both levels. Open: flat timing, the top's per-sink clock figures and gate-enable slack, which need the routed top |
-| Hand-off views (`make handoff`) | Partition views built (r34); the top's wait for its routed database |
-| Size against about 170,000 placed cells | Open: 183,644 at the top's global route, mostly hold buffers on scan inputs; FIFO_DEPTH 8 would give about 167,300 and needs the partition signed off again |
-| Post-route ECO | Open: the scripted hold ECO on a routed database ran the router to 286,000 violations (r31) and was withdrawn; hold is closed ahead of detailed routing instead |
+| Top `lajes_fgd`, clock tree | Built (r36): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; 460.7 to 524.1 ps at SS (skew 63.4 ps) and 269.2 to 317.6 ps at FF (48.5 ps) after extraction (r40) |
+| Top routing and GDS | Done (r40): no router violations, GDS merged with the partitions', DRC and LVS clean in sign-off (r41) |
+| Top whole sign-off run | Open (r41): slack (hold), electrical (`scan_mode` slew), clocks (clock-pin slew at TT), ir (5.35% against 2%, `--only` on the regenerated feed points); 21 checks pass, among them drc (no marker), lvs, routing, levels, goals, sdc, constrained, bench, coverage, mutants, gatesim and power; structure, crossings, equiv and rtl pass on the amended configuration (r41 `--only`) |
+| Own scripts (`make signoff`) | Each with a self-test. Pass: partition clock check (r34), SLVT share (0%, r40), scan shift through all 16 chains (r40), four-state check, floorplan check of both levels, regional gate-enable slack (both modes, SS and FF). Fail: flat timing (r41). `make signoff` has not been run end to end: its steps were run one at a time on r40 |
+| Hand-off views (`make handoff`) | Built for both levels from r34 and r40, with a manifest; the top's carry the hold misses above |
+| Size against about 170,000 placed cells | Open: 185,087 after the top's route, mostly hold buffers on scan inputs; FIFO_DEPTH 8 would give about 168,700 and needs the partition signed off again |
+| Post-route ECO | Open: the scripted hold ECO on a routed database ran the partition's router to 286,000 violations (r31) and was withdrawn; the top's hold misses after extraction need one |
 
 ## Targets and measured figures
 
@@ -63,25 +73,25 @@ typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top +11.1 ps at global route | r35, r37 |
-| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +196.3 ps in the flow); top +403.6 ps at global route | r34, r37 |
-| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top -2.7 ps at global route | r35, r37 |
-| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified; met at global route | r37 |
-| Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r37 |
-| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Top tree with the partition's latency added: 488.7 to 537.0 ps at SS (48.3 ps), 277.9 to 331.7 ps at FF (53.8 ps); partition alone 167.6 to 240.5 ps | r36, check-skew-fgd_framer on r34 |
-| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps) | check-skew-fgd_framer on r34 |
-| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off) | r34, r35 |
+| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top setup met in both modes at every corner (sign-off); flat -22.6 ps at SS, a configuration path into the partitions | r35, r41 |
+| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +196.3 ps in the flow); top +408.9 ps after extraction; flat +195.7 ps | r34, r40, r41 |
+| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top -17.8 ps func and -22.3 ps shift (sign-off); flat -31.2 ps func and -110.6 ps shift | r35, r41 |
+| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off item sdc passes); setup met, hold of the ingress ports -17.5 ps at FF | r41 |
+| Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r41 |
+| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flow, mean arrival a sink: 460.7 to 524.1 ps at SS (63.4 ps), 269.2 to 317.6 ps at FF (48.5 ps). Flat, earliest early to latest late arrival: 408.8 to 572.9 ps at SS (164.1 ps, fails) and 238.2 to 338.0 ps at FF (99.9 ps) | r40, r41 (flat timing) |
+| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps) alone; flat 129.4 to 177.8 ps at SS (48.4 ps) | check-skew-fgd_framer on r34, r41 (flat timing) |
+| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top port skew 24.9 ps (sign-off) | r34, r35, r41 |
 | Starting utilization, partition | 58% | 57.6% (scan flop areas); 69.5% after routing | check-floorplan, r35 |
 | Channels | 12 um or narrower | 6.21 um | check-floorplan-lajes_fgd on the r36 placement |
-| SLVT share | 32% of cells or fewer | 0% at both levels (LVT and RVT only) | check-slvt on r34 and the r37 database |
-| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top not run | r35 |
+| SLVT share | 32% of cells or fewer | 0% at both levels (LVT and RVT only) | check-slvt on r34 and r40 |
+| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top 5.35% on VDD and 5.13% on VSS (fails) | r35, r41 (`--only ir`) |
 | Layers | Partition M1 to M6, top M1 to M7, M8 and M9 power | Held by the flow settings and pins | check-floorplan |
 | Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | partition sign-off bench (top RTL), r35 |
 | Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r35 |
-| Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, CI of dc90574 |
-| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, CI of dc90574 |
-| Placed cells | about 170,000 | 183,644 (8 x 18,357 routed partitions, 36,788 top at global route) | r34, r37 |
-| Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan on the r37 netlist |
+| Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, r41 |
+| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, r41 |
+| Placed cells | about 170,000 | 185,087 (8 x 18,357 routed partitions, 38,231 routed top) | r34, r40 |
+| Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan on the r40 netlists |
 
 ## Documents
 
