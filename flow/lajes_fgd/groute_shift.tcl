@@ -25,12 +25,8 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The regional-gate enable nets stay as groute.tcl left them
-foreach gate [instances_of ICGx1_ASAP7_75t_R] {
-    if {[string match u_clock_root.u_region_gate*.u_icg [$gate getName]]} {
-        [[$gate findITerm ENA] getNet] setDoNotTouch 1
-    }
-}
+# The regional-gate enable nets keep the dont_touch that groute.tcl set,
+# which the database holds
 
 # ----------------------------------------------------------------------------
 # Hold repair
