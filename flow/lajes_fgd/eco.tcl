@@ -6,11 +6,17 @@
 # what the global-route repair saw (r41: hold -17.8 ps at FF on ingress ports
 # and staging writes into the SRAMs, the scan_mode net unbuffered, 15 staging
 # clock pins over the clock slew limit at TT). This stage repairs them on the
-# extracted routes and routes only the nets that the repair touched.
+# extracted routes, then routes the whole block again from its guides.
 #
-# Order: parasitics from eco_rc.tcl, clock repeaters, electrical repair (repair.tcl), hold
-# repair, then legalization with every untouched cell locked, incremental
-# global route, the fill, and a detailed route of the touched nets.
+# Order: parasitics from eco_rc.tcl, clock repeaters, electrical repair with
+# a slew margin, hold repair, then legalization with every untouched cell
+# locked, incremental global route, the fill, and a detailed route of every
+# signal net from its guides.
+#
+# A route of the touched nets alone (their wires destroyed, the guides of
+# the others cleared) took as long a pass as a whole route and stalled at
+# 249 violations, on M1 and M2 between nets that kept their wires but had no
+# guides and so could not be moved (r47).
 
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(DESIGN_SETTINGS)
@@ -75,7 +81,15 @@ repair_clock_slew 55.0 clock_repeater_eco
 # Electrical repair
 # ----------------------------------------------------------------------------
 
-repair_electrical 0
+# On the extracted routes sign-off read 69 pins over the 0.32 ns limit at SS
+# (r46, worst 0.408 ns at the drivers of the frame broadcast nets). The
+# repair works to 10% under the limit, for the change that the new routes
+# bring. scan_mode and scan_en are free during the repair, as in
+# repair_electrical of repair.tcl.
+set eco_slew_margin 10
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -158,18 +172,29 @@ puts "ECO: changed cells by master: $masters"
 
 global_route -end_incremental -congestion_report_file $report_dir/7_eco.overflow.rpt
 
-# The detailed router routes every net that has guides, and route.tcl kept
-# the guides of all of them: with those, the router laid every net again
-# over its old wires. Only the cleared nets keep theirs; the others keep
-# their wires as they are.
-set kept 0
+# Every signal net loses its wires and keeps its guides: the incremental
+# global route gave guides to the new and cleared nets, and route.tcl kept
+# those of the others. A net with pins on two or more cells and no guide
+# would be left open, so the stage stops on one.
+set destroyed 0
+set unguided {}
 foreach net [$block getNets] {
-    if {![dict exists $cleared [$net getName]] && ![$net isSpecial]} {
-        $net clearGuides
-        incr kept
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided [$net getName]
     }
 }
-puts "ECO: guides kept on [dict size $cleared] nets, cleared on $kept routed nets"
+puts "ECO: wires destroyed on $destroyed nets; [llength $unguided] nets with pins and no guide"
+if {[llength $unguided] > 0} {
+    error "ECO: nets without guides: [lrange $unguided 0 19]"
+}
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -187,7 +212,7 @@ foreach vt $vt_list {
 filler_placement [lsort -unique $fill_masters]
 
 # ----------------------------------------------------------------------------
-# Detailed route of the cleared nets
+# Detailed route of every signal net
 # ----------------------------------------------------------------------------
 
 detailed_route \

@@ -6,7 +6,8 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(DESIGN_SETTINGS)
 source [file dirname [info script]]/corners.tcl
 
-read_db $build_dir/7_route.odb
+# The routed database after the repair on the extracted routes (eco.tcl)
+read_db $build_dir/7_eco.odb
 read_flow_corners $flow_corners
 
 # The tree's balance and SRAM buffers and the enable branch buffers share

@@ -132,9 +132,8 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_groute_shift.odb $(TOP_BUILD)/signature
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/route.tcl,7_route)
 	@grep -E "Number of violations" $(TOP_BUILD)/logs/7_route.log | tail -1
 
-# Repair on the extracted routes, and a detailed route of the nets it
-# touched. Not yet in the chain to the final stage: see runs/r43 and
-# runs/r45 (r47).
+# Repair on the extracted routes (hold, slew, clock-pin slew), then a
+# detailed route of every signal net from its guides (runs/r43, r45 and r48)
 $(TOP_BUILD)/7_route.spef: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/signature/eco
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/eco_rc.tcl,7_eco_rc)
 
@@ -143,7 +142,7 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_route.spef
 	@cat $(TOP_BUILD)/reports/7_eco_before.timing.txt $(TOP_BUILD)/reports/7_eco.timing.txt
 	@grep -E "Number of violations|^ECO:" $(TOP_BUILD)/logs/7_eco.log | tail -6
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/signature/final
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/signature/final
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/final.tcl,8_final)
 	@cat $(TOP_BUILD)/reports/8_final.timing.txt $(TOP_BUILD)/reports/8_final.branches.txt
 
