@@ -131,6 +131,12 @@ set ::clock_tree_built 1
 read_sdc $top_sdc
 set_propagated_clock [all_clocks]
 
+# Self-tests add constraints of their own here (FLAT_EXTRA_SDC)
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+    puts "flat_timing: extra constraints $::env(FLAT_EXTRA_SDC) (self-test)"
+    read_sdc $::env(FLAT_EXTRA_SDC)
+}
+
 # The top SDC times the partitions by their view, which has no inner
 # crossings. Each partition's own crossing bounds and hold cuts are applied
 # inside its instance, taken from the partition SDC. Those on ports are left
@@ -167,6 +173,37 @@ foreach instance $partitions {
         }
     }
     current_instance
+}
+
+# ----------------------------------------------------------------------------
+# Scan flop data checks under a held scan enable
+# ----------------------------------------------------------------------------
+
+# The kit's scan flops (SDF*) give the setup and hold checks on D the
+# conditions "(!SE * SI)" and "(!SE * !SI)", and OpenSTA times a check
+# whatever its condition: with SE held at 1 it still read hold on D pins
+# that the flop does not capture (r49: every shift-mode miss inside the
+# partitions of r45 was such a D pin). The checks from CLK to D are disabled
+# on each scan flop whose SE reads a constant 1, which in shift mode is every
+# chain flop; the chain paths into SI stay timed. In functional mode no SE
+# may read 1, and the count is a check there.
+report_wns > /dev/null
+set scan_flops 0
+set scan_held 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    incr scan_flops
+    set se [get_pins -quiet [get_full_name $cell]/SE]
+    if {[llength $se] && [sta::pin_sim_logic_value $se] eq "1"} {
+        set_disable_timing -from CLK -to D $cell
+        incr scan_held
+    }
+}
+puts [format "note  D checks disabled on %d of %d scan flops with SE held at 1" $scan_held $scan_flops]
+if {$scan_flops == 0} {
+    run_failure "scan flops: none found"
+}
+if {$mode eq "func"} {
+    limit_check "func: scan flops with SE held at 1" $scan_held 0 max ""
 }
 
 # ----------------------------------------------------------------------------
@@ -242,6 +279,15 @@ foreach side $sides {
     }
     report_checks -path_delay $side -group_path_count 5 -digits 1 \
         -fields {fanout cap slew input_pins} > $build_dir/$name.rpt
+
+    # Every endpoint under the limit, one a line with its slack in ps, for
+    # reading the misses by pin beyond the five paths of the report
+    set stream [open $build_dir/$name.violations.txt w]
+    foreach path [find_timing_paths -path_delay $side -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $slack_limit -sort_by_slack] {
+        puts $stream [format "%8.1f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    close $stream
 }
 
 # ----------------------------------------------------------------------------

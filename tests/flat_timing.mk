@@ -87,7 +87,9 @@ define flat_estimate
 endef
 
 # The partition SPEF is left out (an empty file stands in its place), so the
-# partition nets go unannotated and the run must fail on that count
+# partition nets go unannotated and the run must fail on that count. Then a
+# functional run with scan_en held at 1 must fail on the scan flops whose D
+# checks that would disable.
 check-flat-timing-selftest: $(FLAT_DEPS)
 	@mkdir -p $(FLAT_BUILD)/selftest
 	@: > $(FLAT_BUILD)/selftest/empty.spef
@@ -98,6 +100,14 @@ check-flat-timing-selftest: $(FLAT_DEPS)
 	    if ! grep -qE "^FAIL  (unannotated drivers|parasitics: )" $$log; then \
 	        echo "SELFTEST FAIL: no missing parasitics reported"; exit 1; fi; \
 	    echo "SELFTEST PASS: a run without the partition SPEF is rejected"
+	@echo "set_case_analysis 1 [get_ports scan_en]" > $(FLAT_BUILD)/selftest/scan_en_held.sdc
+	@( $(call flat_session,func,FF,$(FLAT_BUILD)/selftest/func_se,0,FLAT_EXTRA_SDC=$(FLAT_BUILD)/selftest/scan_en_held.sdc) ); \
+	    status=$$?; \
+	    log=$(FLAT_BUILD)/selftest/func_se/flat_timing.log; \
+	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: a functional run with scan_en held at 1 passed"; exit 1; fi; \
+	    if ! grep -qE "^FAIL  func: scan flops with SE held at 1" $$log; then \
+	        echo "SELFTEST FAIL: scan flops with SE held at 1 in functional mode not reported"; exit 1; fi; \
+	    echo "SELFTEST PASS: a functional run with scan_en held at 1 is rejected"
 
 # ----------------------------------------------------------------------------
 # SLVT share
