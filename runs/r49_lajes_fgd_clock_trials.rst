@@ -61,8 +61,18 @@ SDFH cells give those hold checks the conditions ``!SE * SI`` and
 ``!SE * !SI``; OpenSTA times them with SE at 1 all the same (a lone
 partition session on the r34 netlist: the check on
 ``u_fifo.u_read_code_sync.meta[1]`` is reported while SE reads 1). In a
-shift cycle those D pins are not captured. Whether the chain paths (SI)
-meet hold was not read: the reports list the five worst endpoints only.
+shift cycle those D pins are not captured.
+
+Read afterwards on the extracted r45 netlists, with the flat timing script
+of commit fa17b2e, which lists every endpoint under the limit: in shift
+mode 121 endpoints missed hold at SS (120 D pins: 39 synchronizer first
+stages inside the partitions and 81 top flops; one SI pin, -4.2 ps) and
+427 at FF (387 D pins, 59 of them inside the partitions; 9 SI pins, worst
+-8.3 ps; 31 SRAM write and address pins). With the checks from CLK to D
+disabled on the scan flops whose SE reads 1 (all 35,288 in shift mode),
+the worst hold inside a partition is +24.8 ps at SS and +0.3 ps at FF, the
+partition's own sign-off figures, and the top keeps its SI and SRAM misses
+(-4.2 ps at SS, -14.7 ps at FF on ``u_staging0.u_sram.u_low/wdata_in[19]``).
 
 3. Partition insertion at the midpoint (cts)
 ============================================
@@ -100,9 +110,9 @@ outputs now launch later. Not taken.
 4. Decision
 ===========
 
-Neither change goes to main. The shift-mode figures need the two pins fed
-from one point near the partition (the regional clock) rather than two
-equal but separate paths from the port, or a flat check that honours the
-scan flops' conditions; both are open items in ``signoff/pending``
-(``flat_timing``). Machine: the trials ran beside the post-route repair of
+Neither change goes to main. The shift-mode misses inside the partitions
+were D checks that the kit's conditions switch off with SE at 1; the flat
+timing script now disables them on every scan flop whose SE reads 1 (commit
+fa17b2e). The functional-mode setup and skew stay open in
+``signoff/pending`` (``flat_timing``, ``top_clock_figures``). Machine: the trials ran beside the post-route repair of
 r48 with 4 threads each.
