@@ -18,7 +18,7 @@ Rows R1 to R12 come from that review, rows S1 to S4 from a later reading of
 the same design, and row S5 from the partition's paced-source run. The last
 column names the testbench runs (``+test=NAME``),
 the partition bench ``fgd_framer_tb``, the reference model tests, make
-targets, sign-off items and run records (r01 to r47). Every run named there
+targets, sign-off items and run records (r01 to r50). Every run named there
 compares each output word of every instance with the bench's own frame
 model, and fails on a gap that the run does not expect. Coverage that does
 not exist yet is marked planned.
@@ -157,8 +157,9 @@ not exist yet is marked planned.
        of ``clocks`` at SS and FF (``port_skew_ns`` 24.9 ps against 25 ps, no margin left).
        On the rebuilt top (r45, sign-off run r46) the status registers
        ``u_config.sts_data`` sit behind a clock-slew repeater and reach
-       41.8 ps at SS: sign-off's item passes (limit 47.1 ps), the 25 ps of
-       this finding is missed and stands open in the pending list
+       41.8 ps at SS, and 39.8 ps after the post-route repair (r48, whole
+       sign-off run r50): sign-off's item passes (limit 47.1 ps), the 25 ps
+       of this finding is missed and stands open in the pending list
    * - R11
      - The placed-cell budget of 8 x 19,000 + 18,000 = 170,000 left out SRAM
        input hold buffers, scan shift hold buffers, clock tree and port
@@ -170,8 +171,9 @@ not exist yet is marked planned.
      - Runs r01 and r02 (511 cells per FIFO entry), r09 (partition
        placed), r34 (partition routed: 18,357 placed cells, ``placed_cells``
        of sign-off run r35), r40 (top routed: 38,231 placed cells of its
-       own, 185,087 in all) and r45 (top rebuilt: 38,201 and 185,057),
-       compared in the Lajes-FGD Design Specification, section 9.
+       own, 185,087 in all), r45 (top rebuilt: 38,201 and 185,057) and
+       r50 (after the post-route repair: 39,018 and 185,874), compared in
+       the Lajes-FGD Design Specification, section 9.
        FIFO_DEPTH stays at 12; the excess over 170,000 is open
    * - R12
      - The router estimate put all 1,920 broadcast nets on M6 with LVT flops,
@@ -189,7 +191,9 @@ not exist yet is marked planned.
        routing and extraction the router paths have +346.7 ps (granule 0
        to instance 7) and +382.1 ps (7 to 0) of setup at SS
        (``8_final.router.txt``, run r40); on the rebuilt top +332.5 ps and
-       +394.0 ps, with M4 at 51.3% of the cut (runs r44 and r45)
+       +394.0 ps, with M4 at 51.3% of the cut (runs r44 and r45); after
+       the post-route repair and a second route +331.7 ps and +397.1 ps
+       (run r48)
    * - S1
      - The frame carried 656,640 payload bits of 696,320, which takes
        105.44 Gb/s at the nominal 111.81 Gb/s, while an OTUC slice supplies

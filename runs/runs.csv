@@ -45,4 +45,6 @@ r44,3180b8e,lajes_fgd,groute,11.1,0.0,11.9,0,,38201,,top rebuilt from the power 
 r45,3180b8e,lajes_fgd,final,22.0,0.0,-14.7,0,0,38201,5127.3,detailed route of the r44 database on 8 threads in 2 h 22 min: 10073 violations after the 0th iteration, 1730 after the 1st, 0 after the 6th; flow extraction: setup +22.0 ps at SS, hold -14.7 ps at FF; core_clk 470.1 to 538.5 ps at SS (68.4 ps); router paths +332.5 and +394.0 ps; 185057 placed cells in all
 r46,3180b8e,lajes_fgd,signoff,22.0,,-16.6,,,38201,,sign-off --only ir and --only slack electrical clocks on r45: ir passes (1.53% VDD 1.39% VSS); clocks passes (clock-pin slew 49.7 ps at TT; port skew 41.8 ps against 47.1 ps); slack fails on hold (-14.7 ps func FF, -16.6 ps shift FF); electrical fails (69 pins over 0.32 ns at SS, worst 0.408 ns on frame[6]); no whole run
 r47,3180b8e,lajes_fgd,eco,,,,,249,,,post-route repair of the r45 database (eco_rc.tcl then eco.tcl outside make): 821 cells (806 hold buffers for 796 endpoints within 12 ps) and 1620 nets cleared; with the extraction in its own session the detailed route read 609 violations at 20% of its first pass (r43: 631307) and 2016 after it, then 294 275 249 249 249; stopped in the 6th iteration, no database; markers on M1 and M2 between kept clock nets and VSS or other nets
+r48,b64b863,lajes_fgd,final,9.6,0.0,6.7,0,0,39018,5192.1,post-route repair of the r45 database with every signal net routed again from its guides: 863 cells (807 hold buffers; slew with a 10% margin: 34 buffers and 22 resized); detailed route 10080 1733 1298 20 4 4 0 violations in 2 h 17 min on 8 threads; flow extraction: setup +9.6 ps at SS and hold +6.7 ps at FF (from +22.0 and -14.7); core_clk 469.7 to 536.5 ps at SS (66.8 ps); router paths +331.7 and +397.1 ps
 r49,c715891,lajes_fgd,trial,,,,,,,,two clock trials on copies of the r45 databases judged by flat timing on placement estimates: partition scan_clk pins balanced to their core_clk pins (43 buffers) moved the worst shift hold inside a partition from -67.5 to -51.6 ps at SS (direction reversed: separate 550 ps paths under 5% OCV) and from -70.9 to -19.4 ps at FF; partition insertion at its view's midpoint in the tree balance: skew 179.1 to 162.3 ps but setup -51.5 to -56.0 ps; neither taken
+r50,63adf86,lajes_fgd,signoff,9.6,,1.1,0,0,39018,5192.1,make signoff on the existing build (partition r34 and top r48): partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL with 27 checks passed (drc 0 lvs slack clocks ir 1.53% power 228.2 mW coverage 97.9/98.1% mutants 86.7/95%); fails electrical (9 pins over 0.32 ns at SS, worst 0.385 ns on calendar[0]); slack failed only on its stale pending row and record on the moved hold figure; port skew 39.8 ps; placed cells 185874 in all

@@ -11,7 +11,7 @@ hardened partition `fgd_framer` each frame one instance.
 
 ![Routed top level](doc/images/lajes_fgd_routed.png)
 
-The routed top level (run r45, M3 and M4 only): eight partitions on the north
+The routed top level (run r48, M3 and M4 only): eight partitions on the north
 edge, the staging SRAMs and their columns below them, the router logic's
 wiring around the trunk above the PLL keep-out (black) on the south edge.
 The placement is in `doc/images/lajes_fgd_placed.png` (run r44),
@@ -21,33 +21,46 @@ the routed partition in `doc/images/fgd_framer_routed.png` (run r34).
 
 The figures on this page come from the runs named beside them; runs/runs.csv
 gives the commit of each run, and runs/*.rst a record of each run that
-decided something. The function figures (bench, coverage, mutants) of the
-partition come from its whole sign-off run r35; those of the top from the
-top's whole sign-off run r41 (flow of commit cfeaafc, RTL of e777f65). The
-top's layout figures come from its rebuild on the denser power grid (runs
-r44 and r45, flow of commit 3180b8e) and the sign-off runs of ir, slack,
-electrical and clocks on it (r46). CI of commit 3180b8e (`.ci/run` from a
-clean clone with an empty HOME): 7 passed, 0 failed, in 12 minutes.
+decided something. The layout and sign-off figures of both levels come from
+`make signoff` run r50 (commit 63adf86) on the existing build: the
+partition's database of r34 and the top's of r48 (the top rebuilt from its
+power grid in r44 and r45 with the flow of 3180b8e, then repaired after
+routing and routed again by the post-route stage of b64b863). CI of commit
+63adf86 (`.ci/run` from a clean clone with an empty HOME): 7 passed, 0
+failed, in 10 minutes.
 
 The partition `fgd_framer` is **signed off**: `signoff run
-signoff/fgd_framer.toml` gave SIGNOFF PASS on the routed database of run r34
-(run r35). The top `lajes_fgd` is **not signed off**. It is routed with no
-router violations (r45), written to GDS with the eight partitions and
-extracted. On it, sign-off passes static IR drop (1.53% against 2%, after
-the grid was made denser on M8 and M9 and over the SRAMs, r42) and the
-clock checks (clock-pin slew 49.7 ps at TT), and fails on hold after
-extraction (-14.7 ps func at FF, -16.6 ps shift at FF) and on the slew of
-69 pins at SS (worst 0.408 ns on a broadcast net; the `scan_mode` net is
-now buffered). Only those four checks were run on the rebuilt top; its
-last whole sign-off run is r41, on the earlier database. The post-route
-repair stage (`make lajes_fgd-eco`) repairs hold and slew on the extracted
-routes; its detailed route of the touched nets is not yet in the chain to
-the final stage (runs r43 and r47). Flat timing across both levels fails
-(on r45): setup -22.3 ps on a configuration path into the partitions, hold
-on the ingress ports (-24.1 ps at FF), and in shift mode hold inside the
-partitions (-94.9 ps), whose transmit side takes scan_clk straight from the
-port while their core side hangs on the top's core tree. Each open item, with
-its figure, stands in `signoff/pending`.
+signoff/fgd_framer.toml` gives SIGNOFF PASS on the routed database of run
+r34 (runs r35 and r50). The top `lajes_fgd` is **not signed off**. Its whole
+sign-off run r50 passes 27 checks, among them drc (0), lvs, routing, slack
+(setup +9.6 ps, hold +1.1 ps at the worst mode and corner), clocks, ir
+(1.53%), power, bench, coverage, mutants, gatesim and equiv, and fails on:
+
+* electrical: 9 pins at SS over the 0.32 ns slew limit, worst 0.385 ns at
+  the driver of `calendar[0]`, a configuration net to all eight partitions,
+  and the enable net of regional gate 7 (0.342 ns), which runs 136 um since
+  the tree builder moved the gate away from its enable flop;
+* slack: only because its pending row still stood (sign-off asks for its
+  removal; the row is gone);
+* record: the run's hold figure moved beyond the recorded one; `signoff run
+  --only slack --record` renews it.
+
+The post-route repair (`flow/lajes_fgd/eco.tcl`, in the chain to GDS)
+repairs hold, slew and clock-pin slew on the extracted routes and then
+routes the whole block again from its guides: 863 cells, no router
+violations after 6 iterations, hold from -14.7 to +6.7 ps in the flow.
+
+Flat timing across both levels (own check, r50) fails in functional mode:
+setup -46.4 ps at SS on 7 paths from the configuration register
+`u_config.slice_count` into the partitions' frame generators (through their
+input hold buffers), hold -4.5 ps at SS and -7.3 ps at FF on ingress ports,
+and core_clk skew from earliest early to latest late arrival of 163.4 ps at
+SS. In shift mode it passes at SS and misses hold by 2.1 ps at FF on an
+ingress register's scan input. Inside the partitions shift mode now passes
+(+24.8 ps at SS, +0.3 ps at FF): the script disables the D checks of scan
+flops whose SE is held at 1, which the kit's Liberty conditions on !SE and
+OpenSTA times regardless (r49); before, every such miss was one of those D
+pins. Each open item, with its figure, stands in `signoff/pending`.
 
 The RTL is frozen at commit e777f65. Sustained throughput at n = 8 and n = 5
 and the stop and restart of one instance mid-traffic with the others
@@ -61,16 +74,16 @@ changes need a reason from a report, a review or a failing test.
 |---|---|
 | Interface and design specifications, review table, reference model | Closed: every review finding has its fix and its test or run |
 | RTL of both levels, full size (FIFO_DEPTH 12) | Frozen at e777f65 |
-| Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass (r41) |
-| Coverage and mutants, both levels | Pass (r35, r41); in CI |
-| Partition `fgd_framer`, RTL to GDS | Signed off (r35): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33% |
-| Top `lajes_fgd`, clock tree | Built (r44): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; 470.1 to 538.5 ps at SS (skew 68.4 ps) and 272.3 to 335.1 ps at FF (62.8 ps) after extraction, with 11 repeaters on leaf nets for clock-pin slew (r45) |
-| Top routing and GDS | Done (r45): no router violations after 6 iterations (2 h 22 min on 8 threads), GDS merged with the partitions'. DRC and LVS were clean on the r40 database (r41) and have not been run on r45 |
-| Top whole sign-off run | Open. On r45 (r46, `--only`): ir passes (1.53%), clocks passes, slack fails (hold -14.7 ps func, -16.6 ps shift), electrical fails (69 pins at SS). Last whole run r41 on r40: 21 checks passed, among them drc, lvs, routing, levels, goals, sdc, constrained, bench, coverage, mutants, gatesim and power |
-| Own scripts (`make signoff`) | Each with a self-test. Pass: partition clock check (r34), SLVT share (0%, r45), scan shift through all 16 chains (r45), four-state check, floorplan check of both levels, regional gate-enable slack (both modes, SS and FF, r45). Fail: flat timing (r45). `make signoff` has not been run end to end: its steps were run one at a time on r40 |
-| Hand-off views (`make handoff`) | Built for both levels from r34 and r40, with a manifest; not rebuilt from r45 |
-| Size against about 170,000 placed cells | Open: 185,057 after the top's route (r45), mostly hold buffers on scan inputs; FIFO_DEPTH 8 would give about 168,700 and needs the partition signed off again |
-| Post-route ECO | Open: `eco.tcl` repairs hold to +12.0 ps on the extracted routes; with extraction in the same session its detailed route stopped at 631,307 violations (r43), with extraction in a session of its own (`eco_rc.tcl`) it read 2,016 after the first pass and stalled at 249 (r47, stopped). Not yet in the chain to the final stage |
+| Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass (r50) |
+| Coverage and mutants, both levels | Pass (r35, r50); in CI |
+| Partition `fgd_framer`, RTL to GDS | Signed off (r35, again in r50): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33% |
+| Top `lajes_fgd`, clock tree | Built (r44): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; 469.7 to 536.5 ps at SS (skew 66.8 ps) and 271.9 to 333.8 ps at FF (61.9 ps) after the post-route repair (r48); sign-off clock skew 77.3 ps, clock-pin slew 49.4 ps (r50). The tree builder moved the eight regional gates away from their enable flops (open) |
+| Top routing and GDS | Done (r48): after the post-route repair the whole block routed again with no router violations (6 iterations, 2 h 17 min on 8 threads), GDS merged with the partitions'; DRC 0 and LVS pass (r50) |
+| Top whole sign-off run | Open (r50): 27 checks pass; electrical fails (9 pins over the slew limit at SS), slack failed only on its stale pending row, record on the moved hold figure |
+| Own scripts (`make signoff`) | Run end to end by `make signoff` on the existing build (r50; not from a clean checkout): floorplan check of both levels, partition clock check, SLVT share (0%), scan shift through all 16 chains (35,288 flops), four-state check and hand-off pass, each with its self-test; flat timing fails (its self-tests were not reached, since make stops at the failed check; both passed on r45 earlier the same day) |
+| Hand-off views (`make handoff`) | Built for both levels by `make signoff` (r50) from r34 and r48, with a manifest |
+| Size against about 170,000 placed cells | Open: 185,874 after the top's post-route repair (r50), mostly hold buffers on scan inputs; FIFO_DEPTH 8 would give about 168,700 and needs the partition signed off again |
+| Post-route ECO | Done (r48): `eco.tcl` repairs on the extracted routes and routes every net again from its guides; its earlier form, which routed the touched nets alone, stalled (r43, r47) |
 
 ## Targets and measured figures
 
@@ -80,25 +93,25 @@ typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top setup met in both modes at every corner (+22.0 ps at SS, sign-off on r45); flat -22.3 ps at SS, a configuration path into the partitions | r35, r46, r45 (flat timing) |
-| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +196.3 ps in the flow); top +408.7 ps after extraction; flat +196.2 ps | r34, r45 |
-| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top -14.7 ps func and -16.6 ps shift at FF (sign-off on r45); flat -24.1 ps func and -94.9 ps shift | r35, r46, r45 (flat timing) |
-| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off item sdc passes, r41); setup met, hold of the ingress ports -5.8 ps at SS and -12.1 ps in shift at SS (r46) | r41, r46 |
-| Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r41 |
-| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flow, mean arrival a sink: 470.1 to 538.5 ps at SS (68.4 ps), 272.3 to 335.1 ps at FF (62.8 ps) (r45); sign-off clock skew 76.9 ps (r46). Flat, earliest early to latest late arrival: 165.5 ps at SS and 117.9 ps at FF (both fail) | r45, r46, r45 (flat timing) |
-| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps) alone; flat 129.4 to 177.8 ps at SS (48.4 ps) | check-skew-fgd_framer on r34, r41 (flat timing) |
-| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top port skew 41.8 ps at SS (sign-off limit 47.1 ps; misses the 25 ps: the status registers sit behind a clock-slew repeater) | r34, r35, r46 |
+| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top setup met in both modes at every corner (+9.6 ps at SS, sign-off r50); flat -46.4 ps at SS, configuration paths into the partitions (r50) | r35, r50 |
+| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +196.3 ps in the flow); top +408.7 ps after extraction; flat +196.2 ps | r34, r48, r50 |
+| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top met in both modes at every corner (+6.4 ps func and +1.1 ps shift at FF, sign-off r50); flat -4.5 ps at SS and -7.3 ps at FF func, -2.1 ps shift at FF, ingress registers (r50) | r35, r50 |
+| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off item sdc passes); setup and hold of the ingress ports met (hold +6.4 ps at FF, the worst func endpoint) | r50 |
+| Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r50 |
+| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flow, mean arrival a sink: 469.7 to 536.5 ps at SS (66.8 ps), 271.9 to 333.8 ps at FF (61.9 ps) (r48); sign-off clock skew 77.3 ps (r50). Flat, earliest early to latest late arrival: 163.4 ps at SS and 116.7 ps at FF (both fail), insertion 576.0 ps at most | r48, r50 |
+| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps) alone; flat at most 172.5 ps and 39.8 to 43.1 ps a partition at SS | check-skew-fgd_framer on r34, r50 (flat timing) |
+| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top port skew 39.8 ps at SS, 35.9 at TT, 33.2 at FF (sign-off limit 47.1 ps; misses the 25 ps: the status registers sit behind a clock-slew repeater) | r34, r35, r50 |
 | Starting utilization, partition | 58% | 57.6% (scan flop areas); 69.5% after routing | check-floorplan, r35 |
 | Channels | 12 um or narrower | 6.21 um | check-floorplan-lajes_fgd on the r36 placement |
-| SLVT share | 32% of cells or fewer | 0% at both levels (LVT and RVT only) | check-slvt on r34 and r45 |
-| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top 1.53% on VDD and 1.39% on VSS with the bump feed points (5.35% on the r40 grid) | r35, r46 (`--only ir`) |
+| SLVT share | 32% of cells or fewer | 0% at both levels (LVT and RVT only) | check-slvt, r50 |
+| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top 1.53% on VDD and 1.39% on VSS with the bump feed points (5.35% on the r40 grid) | r35, r50 |
 | Layers | Partition M1 to M6, top M1 to M7, M8 and M9 power | Held by the flow settings and pins | check-floorplan |
 | Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | partition sign-off bench (top RTL), r35 |
 | Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r35 |
-| Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, r41 |
-| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, r41 |
-| Placed cells | about 170,000 | 185,057 (8 x 18,357 routed partitions, 38,201 routed top) | r34, r45 |
-| Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan on the r45 netlists |
+| Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, r50 |
+| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, r50 |
+| Placed cells | about 170,000 | 185,874 (8 x 18,357 routed partitions, 39,018 routed top) | r34, r50 |
+| Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan, r50 |
 
 ## Documents
 
