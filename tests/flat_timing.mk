@@ -88,8 +88,8 @@ endef
 
 # The partition SPEF is left out (an empty file stands in its place), so the
 # partition nets go unannotated and the run must fail on that count. Then a
-# functional run with scan_en held at 1 must fail on the scan flops whose D
-# checks that would disable.
+# functional run with scan_en held at 1 must fail on its count of scan flops
+# with SE held at 1.
 check-flat-timing-selftest: $(FLAT_DEPS)
 	@mkdir -p $(FLAT_BUILD)/selftest
 	@: > $(FLAT_BUILD)/selftest/empty.spef
