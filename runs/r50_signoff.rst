@@ -76,8 +76,11 @@ flops whose SE is held at 1, r49):
   SI. Inside the partitions +24.8 ps (SS) and +0.3 ps (FF).
 
 ``make`` stopped at the failed ``check-flat-timing``, so
-``check-flat-timing-selftest`` did not run in r50; both of its cases passed
-on the r45 netlists earlier the same day.
+``check-flat-timing-selftest`` did not run in r50; run after it on the
+same netlists (``make check-flat-timing-selftest``), both of its cases
+pass: a run without the partition SPEF and a functional run with scan_en
+held at 1 are rejected. ``scripts/signoff.sh`` now runs its check steps
+with ``make -k`` (commit 32fba6b).
 
 Scan shift: 16 chains traced, 35,288 of 35,288 scan flops, longest 2,207;
 the self-test's cut chain fails as it should.

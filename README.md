@@ -26,8 +26,8 @@ decided something. The layout and sign-off figures of both levels come from
 partition's database of r34 and the top's of r48 (the top rebuilt from its
 power grid in r44 and r45 with the flow of 3180b8e, then repaired after
 routing and routed again by the post-route stage of b64b863). CI of commit
-63adf86 (`.ci/run` from a clean clone with an empty HOME): 7 passed, 0
-failed, in 10 minutes.
+32fba6b (`.ci/run` from a clean clone with an empty HOME): 7 passed, 0
+failed, in 14 minutes.
 
 The partition `fgd_framer` is **signed off**: `signoff run
 signoff/fgd_framer.toml` gives SIGNOFF PASS on the routed database of run
@@ -80,7 +80,7 @@ changes need a reason from a report, a review or a failing test.
 | Top `lajes_fgd`, clock tree | Built (r44): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; 469.7 to 536.5 ps at SS (skew 66.8 ps) and 271.9 to 333.8 ps at FF (61.9 ps) after the post-route repair (r48); sign-off clock skew 77.3 ps, clock-pin slew 49.4 ps (r50). The tree builder moved the eight regional gates away from their enable flops (open) |
 | Top routing and GDS | Done (r48): after the post-route repair the whole block routed again with no router violations (6 iterations, 2 h 17 min on 8 threads), GDS merged with the partitions'; DRC 0 and LVS pass (r50) |
 | Top whole sign-off run | Open (r50): 27 checks pass; electrical fails (9 pins over the slew limit at SS), slack failed only on its stale pending row, record on the moved hold figure |
-| Own scripts (`make signoff`) | Run end to end by `make signoff` on the existing build (r50; not from a clean checkout): floorplan check of both levels, partition clock check, SLVT share (0%), scan shift through all 16 chains (35,288 flops), four-state check and hand-off pass, each with its self-test; flat timing fails (its self-tests were not reached, since make stops at the failed check; both passed on r45 earlier the same day) |
+| Own scripts (`make signoff`) | Run end to end by `make signoff` on the existing build (r50; not from a clean checkout): floorplan check of both levels, partition clock check, SLVT share (0%), scan shift through all 16 chains (35,288 flops), four-state check and hand-off pass, each with its self-test; flat timing fails (its self-tests were not reached, since make stopped at the failed check; run after it on the same netlists, both cases pass, and `make signoff` now runs its check steps with `make -k`) |
 | Hand-off views (`make handoff`) | Built for both levels by `make signoff` (r50) from r34 and r48, with a manifest |
 | Size against about 170,000 placed cells | Open: 185,874 after the top's post-route repair (r50), mostly hold buffers on scan inputs; FIFO_DEPTH 8 would give about 168,700 and needs the partition signed off again |
 | Post-route ECO | Done (r48): `eco.tcl` repairs on the extracted routes and routes every net again from its guides; its earlier form, which routed the touched nets alone, stalled (r43, r47) |
