@@ -18,7 +18,7 @@ Rows R1 to R12 come from that review, rows S1 to S4 from a later reading of
 the same design, and row S5 from the partition's paced-source run. The last
 column names the testbench runs (``+test=NAME``),
 the partition bench ``fgd_framer_tb``, the reference model tests, make
-targets, sign-off items and run records (r01 to r50). Every run named there
+targets, sign-off items and run records (r01 to r51). Every run named there
 compares each output word of every instance with the bench's own frame
 model, and fails on a gap that the run does not expect. Coverage that does
 not exist yet is marked planned.

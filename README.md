@@ -45,6 +45,12 @@ sign-off run r50 passes 27 checks, among them drc (0), lvs, routing, slack
 * record: the run's hold figure moved beyond the recorded one; `signoff run
   --only slack --record` renews it.
 
+A trial of the post-route repair with a 25% slew margin and the enable
+flops moved beside their gates (run r51, branch `eco2`, not on main) left
+one pin 3.6 ps over the slew limit, but missed hold by 15.5 ps at two of
+the moved flops, whose old parasitics the repair read: the move belongs
+before routing.
+
 The post-route repair (`flow/lajes_fgd/eco.tcl`, in the chain to GDS)
 repairs hold, slew and clock-pin slew on the extracted routes and then
 routes the whole block again from its guides: 863 cells, no router
