@@ -64,3 +64,16 @@ repair sees the estimate of the new place), or the repair must take
 estimates for every net of a moved cell. The 25% slew margin left one pin
 3.6 ps over after the route. Not taken to main; the build of r48 and its
 sign-off r50 stand.
+
+5. Gates held at the root (tree trial)
+======================================
+
+A second trial kept the gates where place.tcl puts them: cts.tcl
+with the root cells FIRM through clock_tree_synthesis (commit 97823f9 on
+the branch scanclk-proto), from the r44 placement. The gates stayed
+beside their flops (gate 7 at x = 226.1 um, its flop one row above), but
+their clock nets then run from the root to each region, and the tree's
+target rose to 694.5 ps at SS (all sinks 661.5 to 715.4 ps), over the
+595 ps limit of every sink (517.4 ps target with the gates moved). So the
+gates belong near their regions, with their enable flops placed beside
+them there before the tree, not at the root. Not taken.

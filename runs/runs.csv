@@ -48,4 +48,4 @@ r47,3180b8e,lajes_fgd,eco,,,,,249,,,post-route repair of the r45 database (eco_r
 r48,b64b863,lajes_fgd,final,9.6,0.0,6.7,0,0,39018,5192.1,post-route repair of the r45 database with every signal net routed again from its guides: 863 cells (807 hold buffers; slew with a 10% margin: 34 buffers and 22 resized); detailed route 10080 1733 1298 20 4 4 0 violations in 2 h 17 min on 8 threads; flow extraction: setup +9.6 ps at SS and hold +6.7 ps at FF (from +22.0 and -14.7); core_clk 469.7 to 536.5 ps at SS (66.8 ps); router paths +331.7 and +397.1 ps
 r49,c715891,lajes_fgd,trial,,,,,,,,two clock trials on copies of the r45 databases judged by flat timing on placement estimates: partition scan_clk pins balanced to their core_clk pins (43 buffers) moved the worst shift hold inside a partition from -67.5 to -51.6 ps at SS (direction reversed: separate 550 ps paths under 5% OCV) and from -70.9 to -19.4 ps at FF; partition insertion at its view's midpoint in the tree balance: skew 179.1 to 162.3 ps but setup -51.5 to -56.0 ps; neither taken
 r50,63adf86,lajes_fgd,signoff,9.6,,1.1,0,0,39018,5192.1,make signoff on the existing build (partition r34 and top r48): partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL with 27 checks passed (drc 0 lvs slack clocks ir 1.53% power 228.2 mW coverage 97.9/98.1% mutants 86.7/95%); fails electrical (9 pins over 0.32 ns at SS, worst 0.385 ns on calendar[0]); slack failed only on its stale pending row and record on the moved hold figure; port skew 39.8 ps; placed cells 185874 in all
-r51,71d2e4e,lajes_fgd,trial,18.8,,-15.5,0,0,,,post-route repair trial on branch eco2 from the r45 route: regional enable flops moved beside their gates and slew repaired to a 25% margin; route 0 violations in 2 h 16 min; sign-off --only: one pin over the slew limit at SS (0.324 ns; 9 pins in r50) but hold -15.5 ps at FF on two moved enable flops whose old parasitics the repair read; not taken
+r51,71d2e4e,lajes_fgd,trial,18.8,,-15.5,0,0,,,post-route repair trial on branch eco2 from the r45 route: regional enable flops moved beside their gates and slew repaired to a 25% margin; route 0 violations in 2 h 16 min; sign-off --only: one pin over the slew limit at SS (0.324 ns; 9 pins in r50) but hold -15.5 ps at FF on two moved enable flops whose old parasitics the repair read; not taken; a tree with the gates held FIRM at the root kept them beside their flops but raised the insertion target to 694.5 ps at SS (over 595)
