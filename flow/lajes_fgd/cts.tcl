@@ -31,6 +31,48 @@ foreach sram [instances_of fakeregfile_128x64] {
 }
 
 # ----------------------------------------------------------------------------
+# Regional gates and their enable flops
+# ----------------------------------------------------------------------------
+
+# The tree builder moves each regional gate from the root, where place.tcl
+# put it, towards its region (r48: gate 7 from x = 226 to 318 um), which
+# leaves its enable flop far behind (136 um of enable net, 0.342 ns slew at
+# SS); held at the root, the gates raise the insertion to 694.5 ps (r51).
+# So the stage runs twice: a first session (cts_probe.tcl) builds the tree
+# and writes where it put each gate; the second puts each gate there, with
+# its enable flop and inverter in the rows above it as place.tcl does at
+# the root; once the tree is built, each flop moves beside its gate again.
+set gate_file $report_dir/6_cts.gates.txt
+
+source [file dirname [info script]]/root_cells.tcl
+
+if {![info exists ::cts_probe]} {
+    set file [open $gate_file]
+    set placed [dict create]
+    foreach line [split [string trim [read $file]] \n] {
+        lassign $line name x y
+        dict set placed $name [list $x $y]
+    }
+    close $file
+    set gates [region_gates]
+    if {[dict size $placed] != 8 || [llength $gates] != 8} {
+        error "gate positions: [dict size $placed] in $gate_file, [llength $gates] gates"
+    }
+    foreach gate $gates {
+        lassign [dict get $placed [$gate getName]] x y
+        set row [expr {int(round($y / [dbu $row_height]))}]
+        $gate setLocation $x [expr {$row * [dbu $row_height]}]
+        foreach cell [enable_cells $gate] {
+            incr row
+            $cell setLocation $x [expr {$row * [dbu $row_height]}]
+        }
+        puts [format "Clock root: %s at %.2f %.2f um, enable %s above it" [$gate getName] \
+            [um $x] [um $y] [join [lmap cell [enable_cells $gate] {$cell getName}] " from "]]
+    }
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Branch roots
 # ----------------------------------------------------------------------------
 
@@ -108,6 +150,34 @@ clock_tree_synthesis \
     -root_buf            $cts_root_buffer \
     -buf_list            $cts_buffers \
     -dont_use_dummy_load
+
+if {[info exists ::cts_probe]} {
+    set file [open $gate_file w]
+    foreach gate [region_gates] {
+        lassign [$gate getLocation] x y
+        puts $file "[$gate getName] $x $y"
+    }
+    close $file
+    puts "Clock root: gate positions written to $gate_file"
+    exit
+}
+
+# The tree builder moves each gate once more, by 24 to 56 um from the
+# position it chose in the probe (a trial that held the gates FIRM there
+# instead raised the tree's target from 526.4 to 553.5 ps). Each enable
+# flop, with its inverter, then moves into the rows above its gate; the
+# legalization below places them.
+foreach gate [region_gates] {
+    lassign [$gate getLocation] gate_x gate_y
+    set row [expr {int(round($gate_y / [dbu $row_height]))}]
+    foreach cell [enable_cells $gate] {
+        lassign [$cell getLocation] x y
+        incr row
+        $cell setLocation $gate_x [expr {$row * [dbu $row_height]}]
+        puts [format "Clock root: %s at %.2f %.2f um, enable %s moved %.1f um beside it" [$gate getName] \
+            [um $gate_x] [um $gate_y] [$cell getName] [um [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # SRAMs back on their region

@@ -75,7 +75,8 @@ source [file dirname [info script]]/repair.tcl
 
 # The extracted figure may exceed the global-route estimate that
 # groute_shift.tcl repaired against (50 ps there, 55 ps here)
-repair_clock_slew 55.0 clock_repeater_eco
+repair_clock_slew 55.0 clock_repeater_eco 0
+report_clock_slew 55.0
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -83,10 +84,13 @@ repair_clock_slew 55.0 clock_repeater_eco
 
 # On the extracted routes sign-off read 69 pins over the 0.32 ns limit at SS
 # (r46, worst 0.408 ns at the drivers of the frame broadcast nets). The
-# repair works to 10% under the limit, for the change that the new routes
-# bring. scan_mode and scan_en are free during the repair, as in
-# repair_electrical of repair.tcl.
-set eco_slew_margin 10
+# repair works to 25% under the limit, for the change that the new routes
+# bring: with 10% the reroute left nine pins over it, up to 0.385 ns on the
+# configuration nets that reach all eight partitions (r48, sign-off r50),
+# and 25% on that database left one pin 3.6 ps over (r51). scan_mode and
+# scan_en are free during the repair, as in repair_electrical of
+# repair.tcl.
+set eco_slew_margin 25
 unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports {scan_mode scan_en}]

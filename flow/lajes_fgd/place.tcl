@@ -37,6 +37,8 @@ source [file dirname $::env(DESIGN_SETTINGS)]/scan_stitch.tcl
 # The root mux sits on the trunk just north of the keep-out, with the eight
 # regional gates in the row above it and each enable flop, with its inverter,
 # straight above its gate. Gates 0 to 3 lie west of the trunk, 4 to 7 east.
+# The clock tree stage (cts.tcl) moves each gate and its flop towards the
+# gate's region.
 set die        [$block getDieArea]
 set centre_x   [expr {([$die xMin] + [$die xMax]) / 2}]
 set row_step   [dbu $row_height]
@@ -51,25 +53,7 @@ proc root_cell {name} {
     return $inst
 }
 
-proc driver_inst {iterm} {
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-            return [$other getInst]
-        }
-    }
-    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
-}
-
-# The kit's scan flop has only QN, so an inverter stands between each enable
-# flop and its gate. Both are moved.
-proc enable_cells {icg} {
-    set driver [driver_inst [$icg findITerm ENA]]
-    set cells [list $driver]
-    if {[string match INV* [[$driver getMaster] getName]]} {
-        lappend cells [driver_inst [$driver findITerm A]]
-    }
-    return $cells
-}
+source [file dirname [info script]]/root_cells.tcl
 
 set root_mux [root_cell u_clock_root.u_core_mux.u_mux]
 $root_mux setLocation [expr {$centre_x - [[$root_mux getMaster] getWidth] / 2}] [expr {$root_row * $row_step}]

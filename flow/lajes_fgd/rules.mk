@@ -65,11 +65,11 @@ $(TOP_BUILD)/signature/scan: FORCE
 	$(call signature,$(FLOW_COMMON)/scan_swap.tcl $(TOP_COMMON))
 
 $(TOP_BUILD)/signature/place: FORCE
-	$(call signature,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON) \
+	$(call signature,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/root_cells.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_COMMON) \
 	    constraints/lajes_fgd_func.sdc $(FRAMER_LEF))
 
 $(TOP_BUILD)/signature/cts: FORCE
-	$(call signature,$(TOP_FLOW)/cts.tcl $(TOP_LATE) $(FRAMER_LEF))
+	$(call signature,$(TOP_FLOW)/cts_probe.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/root_cells.tcl $(TOP_LATE) $(FRAMER_LEF))
 
 $(TOP_BUILD)/signature/groute: FORCE
 	$(call signature,$(TOP_FLOW)/groute.tcl $(TOP_LATE) $(FRAMER_LEF))
@@ -117,6 +117,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/signature/place
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/place.tcl,5_place)
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/signature/cts
+	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/cts_probe.tcl,6_cts_probe)
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/cts.tcl,6_cts)
 	@cat $(TOP_BUILD)/reports/6_cts.timing.txt $(TOP_BUILD)/reports/6_cts.branches.txt
 
