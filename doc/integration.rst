@@ -153,10 +153,14 @@ ports are timed in the shift mode only.
 ``make handoff`` collects the views of both levels in ``build/handoff``,
 with a SHA-256 manifest. Each level's views come from its final database,
 and every Liberty view is written in a session with one corner loaded and
-without a driving cell on the ports. The views were last built from runs
-r34 (partition) and r40 (top); the top's are not signed off and carry the
-open items of the README (hold after extraction, the slew of the
-``scan_mode`` net). The views are listed below.
+without a driving cell on the ports. The views' setup and hold checks are
+scalars: the partition's are taken at a 100 ps input slew for setup and at
+none for hold, and each data input of ``fgd_framer`` carries
+``max_transition : 100.0`` (ps), which the top's repair and sign-off hold
+it to. Taken without an input slew, a setup check read 56 ps better than
+flat timing at a 204 ps slew at the pin (run r50). The README names the
+runs that the current views come from and the top's open items. The views
+are listed below.
 
 .. list-table:: Hand-off views
    :header-rows: 1

@@ -30,7 +30,8 @@ set eco_corners {slow typical fast}
 read_flow_corners $eco_corners
 read_flow_sdc
 
-set_thread_count $route_threads
+# The detailed route takes 12 threads, as in route.tcl
+set_thread_count 12
 set_flow_wire_rc
 set_wire_rc -clock -layers $clock_rc_layers
 set_flow_dont_use

@@ -6,7 +6,11 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(DESIGN_SETTINGS)
 
 read_db $build_dir/7_groute_shift.odb
-set_thread_count $route_threads
+# The top's detailed routes take 12 of the 15 cores (about 31 GB at 8 in
+# r48, of 47 GB); settings.tcl's route_threads (8), an input of every
+# stage, stays as it is so that the stages before routing keep their
+# signatures
+set_thread_count 12
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_layers
 
