@@ -76,8 +76,7 @@ source [file dirname [info script]]/repair.tcl
 
 # The extracted figure may exceed the global-route estimate that
 # groute_shift.tcl repaired against (50 ps there, 55 ps here)
-repair_clock_slew 55.0 clock_repeater_eco 0
-report_clock_slew 55.0
+repair_clock_slew 55.0 clock_repeater_eco
 
 # ----------------------------------------------------------------------------
 # Electrical repair

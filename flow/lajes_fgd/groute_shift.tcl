@@ -44,16 +44,9 @@ report_stage_timing 7_groute_shift_before
 # the hold repair that sees their delays
 # (the placer's grid is set up first: insert_buffer legalizes each new
 # cell and stopped on SIGFPE without it)
-# The copied drivers are database edits, which the estimator does not
-# follow (the next repair stopped with EST-0104): the block is routed and
-# estimated again after them.
 source [file dirname [info script]]/repair.tcl
 detailed_placement
-if {[repair_clock_slew 50.0 clock_repeater 1] > 0} {
-    global_route -congestion_iterations 30
-    estimate_parasitics -global_routing
-}
-report_clock_slew 50.0
+repair_clock_slew 50.0 clock_repeater
 repair_electrical 1
 
 # The ingress ports read 30 ps less hold after extraction than at global

@@ -11,15 +11,8 @@
 # to 140 um apart (r40: staging0 from x = 22 to 164 um). The loads of each
 # net with a clock pin over the limit are grouped by distance (single link
 # within 30 um), and each group whose centre lies over 20 um from the
-# driver gets a driver of its own at that centre. On the global routes
-# (groute_shift.tcl) that is a copy of the net's driver, fed from the same
-# net as that driver, so that the group keeps the tree depth of its
-# neighbours: a repeater in series put the status registers' group one
-# buffer late (r50: 39.8 ps from the mean arrival against the 25 ps of
-# review finding R10). A net driven by anything but a buffer, and every net
-# on the extracted routes (eco.tcl, whose parasitics a database edit would
-# leave stale), gets a repeater in series. The hold repair after it sees
-# either.
+# driver gets a repeater of the tree's cell at that centre. Its sinks then
+# come a repeater later, which the hold repair after it sees.
 
 proc typical_slew {pin} {
     array set keys {-scenes typical}
@@ -61,45 +54,9 @@ proc load_groups {loads link} {
     return $groups
 }
 
-# A copy of the buffer that drives a clock net, fed from the same net as
-# that buffer, driving the given load iterms at x y (dbu). The edit is made
-# in the database, which the parasitics estimator does not follow: the
-# caller routes and estimates again before the next repair.
-proc copy_clock_driver {driver iterms name x y} {
-    set block  [ord::get_db_block]
-    set inst   [$driver getInst]
-    set master [$inst getMaster]
-    set input  [lindex [clock_driver_inputs $inst] 0]
-    set copy   [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block $name]
-    $net setSigType [[$driver getNet] getSigType]
-    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-    [$copy findITerm [[$driver getMTerm] getName]] connect $net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-}
-
-proc clock_driver_inputs {inst} {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend inputs $iterm
-        }
-    }
-    return $inputs
-}
-
-# Each far load group of the clock nets with a pin over limit_ps at TT gets
-# a driver of its own at its centre. With copy set, a net driven by a
-# buffer gets a copy of that buffer (copy_clock_driver), and every other
-# net a repeater in series; without it, every net a repeater. prefix names
-# the new cells and nets. Returns the number of copies, after which the
-# caller routes and estimates again.
-proc repair_clock_slew {limit_ps prefix copy} {
+# Repeaters on the clock nets with a pin over limit_ps at TT; prefix names
+# the new cells and nets
+proc repair_clock_slew {limit_ps prefix} {
     global cts_root_buffer
     set block [ord::get_db_block]
     set link  [dbu 30.0]
@@ -112,11 +69,7 @@ proc repair_clock_slew {limit_ps prefix copy} {
         }
     }
     puts "Clock slew: [dict size $nets] clock nets with pins over $limit_ps ps at TT"
-
-    # The groups are found first; the repeaters go in before the copies, since
-    # insert_buffer stops on the estimator's state after a database edit
-    set repeaters {}
-    set copies    {}
+    set count 0
     dict for {name slew} $nets {
         set net    [$block findNet $name]
         set loads  {}
@@ -124,9 +77,7 @@ proc repair_clock_slew {limit_ps prefix copy} {
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] ok x y
             if {[$iterm isOutputSignal]} {
-                set driver $iterm
-                set drv_x  $x
-                set drv_y  $y
+                set driver [list $x $y]
             } else {
                 lappend loads [list $iterm $x $y]
             }
@@ -135,64 +86,36 @@ proc repair_clock_slew {limit_ps prefix copy} {
             puts "Clock slew: $name has no cell driver, left as it is"
             continue
         }
-        set inputs [clock_driver_inputs [$driver getInst]]
-        set copied [expr {$copy && [string match BUF* [[[$driver getInst] getMaster] getName]]
-                          && [llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"}]
+        lassign $driver drv_x drv_y
         foreach group [load_groups $loads $link] {
-            set sum_x  0
-            set sum_y  0
-            set iterms {}
+            set sum_x 0
+            set sum_y 0
+            set pins  {}
             foreach member $group {
                 lassign $member iterm x y
                 incr sum_x $x
                 incr sum_y $y
-                lappend iterms $iterm
+                lappend pins [get_pins [$iterm getName]]
             }
             set centre_x [expr {$sum_x / [llength $group]}]
             set centre_y [expr {$sum_y / [llength $group]}]
             if {abs($centre_x - $drv_x) + abs($centre_y - $drv_y) <= $far} {
                 continue
             }
-            set entry [list $name $slew $driver $iterms $centre_x $centre_y]
-            if {$copied} {
-                lappend copies $entry
-            } else {
-                lappend repeaters $entry
-            }
-        }
-    }
-
-    set count 0
-    foreach entry $repeaters {
-        lassign $entry name slew driver iterms x y
-        insert_buffer -buffer_cell $cts_root_buffer -net [get_nets $name] \
-            -load_pins [lmap iterm $iterms {get_pins [$iterm getName]}] \
-            -location [list [um $x] [um $y]] -buffer_name ${prefix}_$count -net_name ${prefix}_$count
-        puts [format "Clock slew: %s (%.1f ps): repeater for %d loads at %.2f %.2f" \
-            $name $slew [llength $iterms] [um $x] [um $y]]
-        incr count
-    }
-    foreach entry $copies {
-        lassign $entry name slew driver iterms x y
-        copy_clock_driver $driver $iterms ${prefix}_$count $x $y
-        puts [format "Clock slew: %s (%.1f ps): copy of its driver for %d loads at %.2f %.2f" \
-            $name $slew [llength $iterms] [um $x] [um $y]]
-        incr count
-    }
-    return [llength $copies]
-}
-
-# Clock pins still over limit_ps at TT
-proc report_clock_slew {limit_ps} {
-    set count 0
-    foreach pin [sta::all_registers -clock_pins] {
-        set slew [typical_slew $pin]
-        if {$slew > $limit_ps} {
-            puts [format "Clock slew: after the repair %s %.1f ps at TT" [get_full_name $pin] $slew]
+            insert_buffer -buffer_cell $cts_root_buffer -net [get_nets $name] -load_pins $pins \
+                -location [list [um $centre_x] [um $centre_y]] \
+                -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+            puts [format "Clock slew: %s (%.1f ps): repeater for %d loads at %.2f %.2f" \
+                $name $slew [llength $group] [um $centre_x] [um $centre_y]]
             incr count
         }
     }
-    puts "Clock slew: $count clock pins over $limit_ps ps at TT"
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [typical_slew $pin]
+        if {$slew > $limit_ps} {
+            puts [format "Clock slew: after the repeaters %s %.1f ps at TT" [get_full_name $pin] $slew]
+        }
+    }
 }
 
 # Electrical repair with scan_mode and scan_en free: repair skips nets under
