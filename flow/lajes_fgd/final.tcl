@@ -7,7 +7,8 @@ source $::env(DESIGN_SETTINGS)
 source [file dirname [info script]]/corners.tcl
 
 # The routed database after the repair on the extracted routes (eco.tcl)
-read_db $build_dir/7_eco.odb
+# and the Vt swap (vt_swap.tcl)
+read_db $build_dir/7_vt.odb
 read_flow_corners $flow_corners
 
 # The tree's balance and SRAM buffers and the enable branch buffers share

@@ -30,7 +30,7 @@ FRAMER_LIBS    := $(foreach corner,$(FRAMER_CORNERS),$(FRAMER_VIEWS)/fgd_framer_
 FRAMER_FILES   := $(FRAMER_LEF) $(FRAMER_LIBS)
 
 .PHONY: lajes_fgd-views lajes_fgd-synth lajes_fgd-floorplan lajes_fgd-pdn lajes_fgd-scan \
-        lajes_fgd-place lajes_fgd-cts lajes_fgd-groute lajes_fgd-groute_shift lajes_fgd-route lajes_fgd-eco lajes_fgd-final lajes_fgd-abstract \
+        lajes_fgd-place lajes_fgd-cts lajes_fgd-groute lajes_fgd-groute_shift lajes_fgd-route lajes_fgd-eco lajes_fgd-vt lajes_fgd-final lajes_fgd-abstract \
         lajes_fgd-image lajes_fgd-early lajes_fgd-early-synth
 
 lajes_fgd-views:     $(FRAMER_FILES)
@@ -44,6 +44,7 @@ lajes_fgd-groute:    $(TOP_BUILD)/7_groute.odb
 lajes_fgd-groute_shift: $(TOP_BUILD)/7_groute_shift.odb
 lajes_fgd-route:     $(TOP_BUILD)/7_route.odb
 lajes_fgd-eco:       $(TOP_BUILD)/7_eco.odb
+lajes_fgd-vt:        $(TOP_BUILD)/7_vt.odb
 lajes_fgd-final:     $(TOP_BUILD)/8_final.odb
 lajes_fgd-abstract:  $(TOP_ABSTRACT)
 lajes_fgd-image:     doc/images/lajes_fgd_placed.png doc/images/lajes_fgd_routed.png
@@ -83,6 +84,10 @@ $(TOP_BUILD)/signature/route: FORCE
 
 $(TOP_BUILD)/signature/eco: FORCE
 	$(call signature,$(TOP_FLOW)/eco_rc.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/net_names.tcl $(TOP_FLOW)/repair.tcl \
+	    $(TOP_LATE) $(FRAMER_LIBS))
+
+$(TOP_BUILD)/signature/vt: FORCE
+	$(call signature,$(TOP_FLOW)/vt_swap_probe.tcl $(TOP_FLOW)/vt_swap.tcl $(TOP_FLOW)/net_names.tcl \
 	    $(TOP_LATE) $(FRAMER_LIBS))
 
 $(TOP_BUILD)/signature/abstract: FORCE
@@ -143,7 +148,15 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_route.spef
 	@cat $(TOP_BUILD)/reports/7_eco_before.timing.txt $(TOP_BUILD)/reports/7_eco.timing.txt
 	@grep -E "Number of violations|^ECO:" $(TOP_BUILD)/logs/7_eco.log | tail -6
 
-$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/signature/final
+# Setup closure on the routed database: cells on paths under the margin go
+# from RVT to LVT, which keeps footprints and routes (vt_swap.tcl)
+$(TOP_BUILD)/7_vt.odb: $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/signature/vt
+	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/vt_swap_probe.tcl,7_vt_probe)
+	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/vt_swap.tcl,7_vt)
+	@grep -E "^Vt swap:" $(TOP_BUILD)/logs/7_vt_probe.log $(TOP_BUILD)/logs/7_vt.log
+	@cat $(TOP_BUILD)/reports/7_vt_before.timing.txt $(TOP_BUILD)/reports/7_vt_after.timing.txt
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_vt.odb $(TOP_BUILD)/signature/final
 	$(call openroad_stage,$(TOP_BUILD),$(TOP_SETTINGS),$(TOP_FLOW)/final.tcl,8_final)
 	@cat $(TOP_BUILD)/reports/8_final.timing.txt $(TOP_BUILD)/reports/8_final.branches.txt
 

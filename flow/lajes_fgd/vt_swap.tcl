@@ -1,0 +1,115 @@
+# ============================================================================
+# vt_swap.tcl : lajes_fgd setup closure on the routed database by Vt swap
+# ============================================================================
+
+# The post-route repair (eco.tcl) repairs hold and slew but not setup, and
+# its new cells can take a few ps from setup paths: r52 ended at -9.1 ps at
+# SS on u_config.slice_count into a partition's cfg_map, whose view's setup
+# check is taken at the 100 ps input slew that the view allows. An RVT cell
+# and its LVT twin share footprint and pins, so a swap keeps every wire and
+# needs no new route, only the new GDS of the final stage.
+#
+# Two sessions. The first (vt_swap_probe.tcl) extracts the routes, and in up
+# to four passes swaps every RVT combinational cell on a path under the
+# margin at SS to LVT, then writes the swaps to reports/7_vt.swaps.txt with
+# the timing before and after. Extraction rewrites the routed wires and
+# drops the router's patches, so that session writes no database. The
+# second session applies the listed swaps to 7_eco.odb and writes 7_vt.odb.
+
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(DESIGN_SETTINGS)
+source [file dirname [info script]]/corners.tcl
+
+read_db $build_dir/7_eco.odb
+set block     [ord::get_db_block]
+set swap_file $report_dir/7_vt.swaps.txt
+
+# Setup margin at SS that each path is brought to, in ps
+set vt_setup_margin 5.0
+
+proc lvt_twin {master_name} {
+    if {![regexp {^(.*)_R$} $master_name -> base]} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster ${base}_L]
+    return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+if {![info exists ::vt_probe]} {
+    set file  [open $swap_file]
+    set count 0
+    foreach line [split [string trim [read $file]] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        lassign $line name master_name
+        set inst   [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "Vt swap: no instance $name or master $master_name"
+        }
+        $inst swapMaster $master
+        incr count
+    }
+    close $file
+    puts "Vt swap: $count cells swapped to LVT"
+    write_db $build_dir/7_vt.odb
+    return
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and timing of the routed database
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/net_names.tcl
+rename_cell_nets
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_vt_probe.spef
+
+set vt_corners {slow fast}
+read_flow_corners $vt_corners
+foreach corner $vt_corners {
+    read_spef -corner $corner $build_dir/7_vt_probe.spef
+}
+read_flow_sdc
+report_stage_timing 7_vt_before
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+set swapped [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max $vt_setup_margin]
+    set count 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin  [get_property $point pin]
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $swapped $name]} continue
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            set twin [lvt_twin [$master getName]]
+            if {$twin eq ""} continue
+            $inst swapMaster $twin
+            dict set swapped $name [$twin getName]
+            incr count
+        }
+    }
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+    puts "Vt swap: pass $pass, [llength $paths] paths under $vt_setup_margin ps (worst $worst ps), $count cells swapped"
+    if {$count == 0} {
+        break
+    }
+}
+
+set file [open $swap_file w]
+puts $file "# vt_swap.tcl: cells of 7_eco.odb swapped from RVT to LVT, [dict size $swapped] in all"
+dict for {name master} $swapped {
+    puts $file [list $name $master]
+}
+close $file
+puts "Vt swap: [dict size $swapped] cells listed in $swap_file"
+report_stage_timing 7_vt_after
