@@ -52,7 +52,7 @@ if {![info exists ::vt_probe]} {
     close $file
     puts "Vt swap: $count cells swapped to LVT"
     write_db $build_dir/7_vt.odb
-    return
+    exit
 }
 
 # ----------------------------------------------------------------------------
