@@ -345,7 +345,9 @@ branch, which contains its staging column, its two SRAMs and its partition's
 ``core_clk`` pin. Each gate's enable comes straight from a configuration flop
 placed beside it, with no logic between them. The enable flops are set while
 the core reset is asserted, so every instance sees its reset with a running
-clock.
+clock. In the layout the tree builder places each gate between the root and
+its region (y = 97 to 100 um, x = 96 to 340 um), and its enable flop stands in
+the row beside it there (run r52).
 
 Every sink, top flops and partition flops alike, is balanced to one target
 insertion delay of about 450 ps. The partition's own insertion delay is taken

@@ -25,11 +25,11 @@ lajes_fgd,core_area_um2,95116.5
 lajes_fgd,die_area_um2,95588.5
 lajes_fgd,excepted_endpoints,88
 lajes_fgd,exceptions,12
-lajes_fgd,hold_slack_ns,0.00108
+lajes_fgd,hold_slack_ns,-0.002367
 lajes_fgd,max_delays_ns,2.3711
 lajes_fgd,period_ns,0.9411
 lajes_fgd,power_mw,227.896
-lajes_fgd,setup_slack_ns,0.009603
+lajes_fgd,setup_slack_ns,0.010678
 lajes_fgd,synth_cells,25932
 lajes_fgd,timed_endpoints,28022
 lajes_fgd,wire_length_um,653818

@@ -11,62 +11,64 @@ hardened partition `fgd_framer` each frame one instance.
 
 ![Routed top level](doc/images/lajes_fgd_routed.png)
 
-The routed top level (run r48, M3 and M4 only): eight partitions on the north
+The routed top level (run r52, M3 and M4 only): eight partitions on the north
 edge, the staging SRAMs and their columns below them, the router logic's
 wiring around the trunk above the PLL keep-out (black) on the south edge.
-The placement is in `doc/images/lajes_fgd_placed.png` (run r44),
+The placement is in `doc/images/lajes_fgd_placed.png` (run r52),
 the routed partition in `doc/images/fgd_framer_routed.png` (run r34).
 
 ## Status
 
 The figures on this page come from the runs named beside them; runs/runs.csv
 gives the commit of each run, and runs/*.rst a record of each run that
-decided something. The layout and sign-off figures of both levels come from
-`make signoff` run r50 (commit 63adf86) on the existing build: the
-partition's database of r34 and the top's of r48 (the top rebuilt from its
-power grid in r44 and r45 with the flow of 3180b8e, then repaired after
-routing and routed again by the post-route stage of b64b863). CI of commit
+decided something. The top's layout and sign-off figures come from run r52
+(the top rebuilt from placement with the flow of commit a9fb9cc, on the
+partition views of that commit) and from run r53, `signoff run --only` on
+that database in two runs (slack, electrical, clocks; lvs, ir, power,
+routing, parasitics, placement) and the flat-timing check. The top's last
+whole sign-off run is r50, on the earlier database r48. The partition's
+figures come from r34 and its sign-off runs r35 and r50. CI of commit
 32fba6b (`.ci/run` from a clean clone with an empty HOME): 7 passed, 0
 failed, in 14 minutes.
 
 The partition `fgd_framer` is **signed off**: `signoff run
 signoff/fgd_framer.toml` gives SIGNOFF PASS on the routed database of run
-r34 (runs r35 and r50). The top `lajes_fgd` is **not signed off**. Its whole
-sign-off run r50 passes 27 checks, among them drc (0), lvs, routing, slack
-(setup +9.6 ps, hold +1.1 ps at the worst mode and corner), clocks, ir
-(1.53%), power, bench, coverage, mutants, gatesim and equiv, and fails on:
+r34 (runs r35 and r50). Its timing views were written again in r52 (the
+setup checks taken at a 100 ps input slew, and that slew written as each
+data input's `max_transition`); its database, LEF and netlist are unchanged.
 
-* electrical: 9 pins at SS over the 0.32 ns slew limit, worst 0.385 ns at
-  the driver of `calendar[0]`, a configuration net to all eight partitions,
-  and the enable net of regional gate 7 (0.342 ns), which runs 136 um since
-  the tree builder moved the gate away from its enable flop;
-* slack: only because its pending row still stood (sign-off asks for its
-  removal; the row is gone);
-* record: the run's hold figure moved beyond the recorded one; `signoff run
-  --only slack --record` renews it.
+The top `lajes_fgd` is **not signed off**. On the r52 database (r53):
 
-A trial of the post-route repair with a 25% slew margin and the enable
-flops moved beside their gates (run r51, branch `eco2`, not on main) left
-one pin 3.6 ps over the slew limit, but missed hold by 15.5 ps at two of
-the moved flops, whose old parasitics the repair read: the move belongs
-before routing.
+* slack fails on one endpoint: hold in shift mode at FF misses by 2.4 ps
+  on the ingress port `ing_data[661]` (1 of 12,668 endpoints); setup
+  +10.7 ps at SS, functional hold +1.2 ps at FF;
+* electrical passes (no pin over a limit; 9 pins over at SS in r50);
+* clocks passes: port-register spread 12.9 ps at SS, 16.5 ps at TT and
+  18.1 ps at FF, within review finding R10's 25 ps (39.8 ps in r50);
+  clock-pin slew 53.4 ps at TT;
+* lvs, routing, parasitics, placement, power (228.2 mW) and ir (1.71%)
+  pass;
+* drc and the other checks of a whole run were not run on this database
+  (drc takes about 1 h 45 min; r50 read 0 markers on r48).
 
-The post-route repair (`flow/lajes_fgd/eco.tcl`, in the chain to GDS)
-repairs hold, slew and clock-pin slew on the extracted routes and then
-routes the whole block again from its guides: 863 cells, no router
-violations after 6 iterations, hold from -14.7 to +6.7 ps in the flow.
+The rebuild put each regional gate where the tree builder puts it, with its
+enable flop in the row beside it (0.27 to 1.19 um); the tree stage runs
+twice for this (`cts_probe.tcl`). The post-route repair works to a 25%
+slew margin, and a new stage after it (`vt_swap.tcl`) swaps RVT cells on
+setup paths under 5 ps to their LVT twins, which keep footprints and
+routes: 17 cells took setup from -9.1 to +10.7 ps. The route stage now
+stops after the router's first pass, since the post-route repair routes
+the whole block again; both detailed routes use 12 threads.
 
-Flat timing across both levels (own check, r50) fails in functional mode:
-setup -46.4 ps at SS on 7 paths from the configuration register
-`u_config.slice_count` into the partitions' frame generators (through their
-input hold buffers), hold -4.5 ps at SS and -7.3 ps at FF on ingress ports,
-and core_clk skew from earliest early to latest late arrival of 163.4 ps at
-SS. In shift mode it passes at SS and misses hold by 2.1 ps at FF on an
-ingress register's scan input. Inside the partitions shift mode now passes
-(+24.8 ps at SS, +0.3 ps at FF): the script disables the D checks of scan
-flops whose SE is held at 1, which the kit's Liberty conditions on !SE and
-OpenSTA times regardless (r49); before, every such miss was one of those D
-pins. Each open item, with its figure, stands in `signoff/pending`.
+Flat timing across both levels (own check, r53) now passes setup (+24.0 ps
+at SS; -46.4 ps in r50, when the partition views took setup with no input
+slew) and fails on hold at the ingress registers (-11.0 ps at SS and
+-13.3 ps at FF in functional mode, -6.9 ps at FF in shift mode) and on
+core_clk skew (175.7 ps at SS, 117.1 ps at FF, from earliest early to
+latest late arrival). Its port budgets count from the mean arrival of every
+register, partition flops included, where the top's SDC counts from the
+top's own registers. All 64 gate-enable checks pass. Each open item, with
+its figure, stands in `signoff/pending`.
 
 The RTL is frozen at commit e777f65. Sustained throughput at n = 8 and n = 5
 and the stop and restart of one instance mid-traffic with the others
@@ -82,14 +84,14 @@ changes need a reason from a report, a review or a failing test.
 | RTL of both levels, full size (FIFO_DEPTH 12) | Frozen at e777f65 |
 | Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass (r50) |
 | Coverage and mutants, both levels | Pass (r35, r50); in CI |
-| Partition `fgd_framer`, RTL to GDS | Signed off (r35, again in r50): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33% |
-| Top `lajes_fgd`, clock tree | Built (r44): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; 469.7 to 536.5 ps at SS (skew 66.8 ps) and 271.9 to 333.8 ps at FF (61.9 ps) after the post-route repair (r48); sign-off clock skew 77.3 ps, clock-pin slew 49.4 ps (r50). The tree builder moved the eight regional gates away from their enable flops (open) |
-| Top routing and GDS | Done (r48): after the post-route repair the whole block routed again with no router violations (6 iterations, 2 h 17 min on 8 threads), GDS merged with the partitions'; DRC 0 and LVS pass (r50) |
-| Top whole sign-off run | Open (r50): 27 checks pass; electrical fails (9 pins over the slew limit at SS), slack failed only on its stale pending row, record on the moved hold figure |
-| Own scripts (`make signoff`) | Run end to end by `make signoff` on the existing build (r50; not from a clean checkout): floorplan check of both levels, partition clock check, SLVT share (0%), scan shift through all 16 chains (35,288 flops), four-state check and hand-off pass, each with its self-test; flat timing fails (its self-tests were not reached, since make stopped at the failed check; run after it on the same netlists, both cases pass, and `make signoff` now runs its check steps with `make -k`) |
-| Hand-off views (`make handoff`) | Built for both levels by `make signoff` (r50) from r34 and r48, with a manifest |
-| Size against about 170,000 placed cells | Open: 185,874 after the top's post-route repair (r50), mostly hold buffers on scan inputs; FIFO_DEPTH 8 would give about 168,700 and needs the partition signed off again |
-| Post-route ECO | Done (r48): `eco.tcl` repairs on the extracted routes and routes every net again from its guides; its earlier form, which routed the touched nets alone, stalled (r43, r47) |
+| Partition `fgd_framer`, RTL to GDS | Signed off (r35, again in r50): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33%; views written again in r52 |
+| Top `lajes_fgd`, clock tree | Built (r52): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; each regional gate where the tree builder puts it, its enable flop beside it; 477.1 to 546.5 ps at SS (69.5 ps) and 277.5 to 334.4 ps at FF (56.9 ps) after routing; sign-off clocks passes (r53) |
+| Top routing and GDS | Done (r52): the post-route repair's reroute ended with no router violations (7 passes, 1 h 15 min on 12 threads), GDS merged with the partitions'; LVS passes (r53); DRC not run on it |
+| Top sign-off | Open: not signed off. r53 (`--only`, r52 database): slack fails by 2.4 ps at one shift-mode hold endpoint; electrical, clocks, lvs, routing, parasitics, placement, power and ir pass; no whole run on r52. Last whole run r50 (r48 database): 27 checks passed |
+| Own scripts (`make signoff`) | Last run end to end by `make signoff` on the r48 build (r50; not from a clean checkout): floorplan check of both levels, partition clock check, SLVT share (0%), scan shift through all 16 chains, four-state check and hand-off pass. Flat timing on r52 (r53) fails on ingress hold and skew; the other scripts were not run on r52 |
+| Hand-off views (`make handoff`) | Last built by `make signoff` (r50) from r34 and r48; not rebuilt from r52 |
+| Size against about 170,000 placed cells | Open: 186,694 (r52, sign-off placement item in r53), mostly hold buffers on scan inputs; FIFO_DEPTH 8 would give about 169,500 and needs the partition signed off again |
+| Post-route closure | `eco.tcl` repairs on the extracted routes and routes every net again from its guides (r48, r52); `vt_swap.tcl` then closes setup by RVT-to-LVT swaps in place (r52) |
 
 ## Targets and measured figures
 
@@ -99,24 +101,24 @@ typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top setup met in both modes at every corner (+9.6 ps at SS, sign-off r50); flat -46.4 ps at SS, configuration paths into the partitions (r50) | r35, r50 |
-| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +196.3 ps in the flow); top +408.7 ps after extraction; flat +196.2 ps | r34, r48, r50 |
-| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top met in both modes at every corner (+6.4 ps func and +1.1 ps shift at FF, sign-off r50); flat -4.5 ps at SS and -7.3 ps at FF func, -2.1 ps shift at FF, ingress registers (r50) | r35, r50 |
-| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off item sdc passes); setup and hold of the ingress ports met (hold +6.4 ps at FF, the worst func endpoint) | r50 |
+| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top setup met in both modes at every corner (+10.7 ps at SS, sign-off r53, after the Vt swap); flat +24.0 ps at SS (r53) | r35, r53 |
+| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +196.3 ps in the flow); top +408.9 ps after extraction; flat +196.3 ps | r34, r52, r53 |
+| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top func +1.2 ps at FF, shift -2.4 ps at FF on one ingress port (sign-off r53, open); flat -11.0 ps at SS and -13.3 ps at FF func, -6.9 ps shift at FF, ingress registers (r53) | r35, r53 |
+| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off item sdc passes, r50); ingress hold met in func (+1.2 ps at FF), 2.4 ps short in shift at FF (r53) | r50, r53 |
 | Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r50 |
-| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flow, mean arrival a sink: 469.7 to 536.5 ps at SS (66.8 ps), 271.9 to 333.8 ps at FF (61.9 ps) (r48); sign-off clock skew 77.3 ps (r50). Flat, earliest early to latest late arrival: 163.4 ps at SS and 116.7 ps at FF (both fail), insertion 576.0 ps at most | r48, r50 |
-| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps) alone; flat at most 172.5 ps and 39.8 to 43.1 ps a partition at SS | check-skew-fgd_framer on r34, r50 (flat timing) |
-| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top port skew 39.8 ps at SS, 35.9 at TT, 33.2 at FF (sign-off limit 47.1 ps; misses the 25 ps: the status registers sit behind a clock-slew repeater) | r34, r35, r50 |
+| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flow, mean arrival a sink: 477.1 to 546.5 ps at SS (69.5 ps), 277.5 to 334.4 ps at FF (56.9 ps) (r52). Flat, earliest early to latest late arrival: 175.7 ps at SS and 117.1 ps at FF (both fail), insertion 588.0 ps at most | r52, r53 |
+| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps) alone; flat at most 169.2 ps and 39.7 ps a partition at SS | check-skew-fgd_framer on r34, r53 (flat timing) |
+| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top port skew 12.9 ps at SS, 16.5 at TT, 18.1 at FF (39.8 ps at SS in r50, when the status registers sat behind a clock-slew repeater) | r34, r35, r53 |
 | Starting utilization, partition | 58% | 57.6% (scan flop areas); 69.5% after routing | check-floorplan, r35 |
 | Channels | 12 um or narrower | 6.21 um | check-floorplan-lajes_fgd on the r36 placement |
-| SLVT share | 32% of cells or fewer | 0% at both levels (LVT and RVT only) | check-slvt, r50 |
-| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top 1.53% on VDD and 1.39% on VSS with the bump feed points (5.35% on the r40 grid) | r35, r50 |
+| SLVT share | 32% of cells or fewer | 0% at both levels (the flow uses LVT and RVT only; the Vt swap of r52 uses LVT) | check-slvt, r50 |
+| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top 1.71% on VDD and 1.38% on VSS with the bump feed points (5.35% on the r40 grid) | r35, r53 |
 | Layers | Partition M1 to M6, top M1 to M7, M8 and M9 power | Held by the flow settings and pins | check-floorplan |
 | Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | partition sign-off bench (top RTL), r35 |
 | Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r35 |
 | Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, r50 |
 | Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, r50 |
-| Placed cells | about 170,000 | 185,874 (8 x 18,357 routed partitions, 39,018 routed top) | r34, r50 |
+| Placed cells | about 170,000 | 186,694 (8 x 18,357 routed partitions, 39,838 routed top) | r34, r53 |
 | Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan, r50 |
 
 ## Documents
@@ -161,7 +163,7 @@ line `ci: N passed, N failed`.
 | `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF, SDC of both modes and clock-tree report of both levels in `build/handoff` |
 | `make fgd_framer-final`, `make lajes_fgd-final` | One level to GDS, a database a stage in `build/LEVEL/` |
 | `make fgd_framer-views`, `make lajes_fgd-abstract` | Abstract and one Liberty view a corner |
-| `make lajes_fgd-eco` | Repair of the routed top on its extracted routes (clock-pin slew, electrical, hold) and a detailed route of the nets it touched; outside the chain to the final stage until its route converges (runs/r43) |
+| `make lajes_fgd-eco`, `make lajes_fgd-vt` | Repair of the routed top on its extracted routes (clock-pin slew, electrical, hold) with a detailed route of every net from its guides, then setup closure by RVT-to-LVT swaps in place; both in the chain to the final stage |
 | `openroad -exit flow/lajes_fgd/grid_probe.tcl` | IR drop estimate of a grid on a placed or routed top, a floorplanning aid (runs/r42; its head names the variables it reads) |
 | `make check-floorplan-fgd_framer`, `make check-floorplan-lajes_fgd` | Floorplan, utilization, channel and scan rules of the placed levels |
 | `make check-skew-fgd_framer` | Partition clock insertion, skew and port-register spread |
