@@ -29,15 +29,17 @@ and that holding the gates at the root raised insertion to 694.5 ps.
   tree on the placed database and writes where the tree builder put each
   regional gate (x = 115.5 to 317.9 um, y about 77 um, within 0.6 um of
   where r44's tree put them). The second puts each gate there, with its
-  enable flop in the row above it, and builds the tree; the builder moves each gate once more, by
-  23 to 56 um (to y about 99 um), and each enable flop then moves into the
-  row above its gate before the tree's repair and legalization; the tree's
-  target was 524.9 ps at SS (517.4 ps in r44). Trials on the r44 placement:
-  with the gates held FIRM at the probed places the tree's target rose
-  from 517.4 to 553.5 ps at SS; left free and followed by their flops,
-  526.4 ps, with every flop within 1.2 um of its gate.
+  enable flop in the row above it, and builds the tree; the builder moves
+  each gate once more, by 23 to 56 um (to y about 99 um), and each enable
+  flop then moves into the row above its gate before the tree's repair and
+  legalization; the tree's target was 524.9 ps at SS (517.4 ps in r44).
+  Trials of variants of this cts.tcl (uncommitted, in a build of their own)
+  on the r44 placement: with the gates held FIRM at the probed places the
+  tree's target rose from 517.4 to 553.5 ps at SS; left free and followed by
+  their flops, 526.4 ps, with every flop within 1.2 um of its gate.
 * ``root_cells.tcl`` holds the root-cell procedures of ``place.tcl`` and
-  ``cts.tcl``, so the placement stage ran again (same placement code).
+  ``cts.tcl``, so the placement stage ran again, with the new partition
+  views loaded (the stage's signature names only the partition's LEF).
 * The partition's views (``flow/fgd_framer/views.tcl``) take setup at a
   100 ps input slew and hold at none, and each of the 188 data inputs
   carries ``max_transition : 100.0``, which the top's repairs and sign-off
