@@ -88,8 +88,8 @@ changes need a reason from a report, a review or a failing test.
 | Top `lajes_fgd`, clock tree | Built (r52): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; each regional gate where the tree builder puts it, its enable flop beside it; 477.1 to 546.5 ps at SS (69.5 ps) and 277.5 to 334.4 ps at FF (56.9 ps) after routing; sign-off clocks passes (r53) |
 | Top routing and GDS | Done (r52): the post-route repair's reroute ended with no router violations (7 passes, 1 h 15 min on 12 threads), GDS merged with the partitions'; LVS passes (r53); DRC not run on it |
 | Top sign-off | Open: not signed off. r53 (`--only`, r52 database): slack fails by 2.4 ps at one shift-mode hold endpoint; electrical, clocks, lvs, routing, parasitics, placement, power and ir pass; no whole run on r52. Last whole run r50 (r48 database): 27 checks passed |
-| Own scripts (`make signoff`) | Last run end to end by `make signoff` on the r48 build (r50; not from a clean checkout): floorplan check of both levels, partition clock check, SLVT share (0%), scan shift through all 16 chains, four-state check and hand-off pass. Flat timing on r52 (r53) fails on ingress hold and skew; the other scripts were not run on r52 |
-| Hand-off views (`make handoff`) | Last built by `make signoff` (r50) from r34 and r48; not rebuilt from r52 |
+| Own scripts (`make signoff`) | Last run end to end by `make signoff` on the r48 build (r50; not from a clean checkout): floorplan check of both levels, partition clock check, SLVT share, scan shift through all 16 chains, four-state check and hand-off pass. On r52 (r53): SLVT share 0% and its self-test, and scan shift through all 16 chains (35,288 flops) pass; flat timing fails on ingress hold and skew; the floorplan, clock and four-state checks were not run again |
+| Hand-off views (`make handoff`) | Built from r34 (with the partition views of r52) and r52, with a manifest (r53); the top's are not signed off |
 | Size against about 170,000 placed cells | Open: 186,694 (r52, sign-off placement item in r53), mostly hold buffers on scan inputs; FIFO_DEPTH 8 would give about 169,500 and needs the partition signed off again |
 | Post-route closure | `eco.tcl` repairs on the extracted routes and routes every net again from its guides (r48, r52); `vt_swap.tcl` then closes setup by RVT-to-LVT swaps in place (r52) |
 
