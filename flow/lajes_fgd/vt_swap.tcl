@@ -83,9 +83,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set count 0
     foreach path $paths {
         foreach point [get_property $path points] {
+            # a path's ports have no cell to swap
             set pin  [get_property $point pin]
-            set cell [get_cells -of_objects $pin]
-            set name [get_full_name $cell]
+            if {[$pin is_top_level_port]} continue
+            set name [get_full_name [get_cells -of_objects $pin]]
             if {[dict exists $swapped $name]} continue
             set inst [$block findInst $name]
             if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
