@@ -28,9 +28,10 @@ that database in two runs (slack, electrical, clocks; lvs, ir, power,
 routing, parasitics, placement) and the flat-timing check. The top's last
 whole sign-off run is r50, on the earlier database r48. The partition's
 figures come from r34 and its sign-off runs r35 and r50. CI of commit
-a9fb9cc (`.ci/run` from a clean clone with an empty HOME): 7 passed, 0
-failed, in 11 minutes; the commits after it change only documents and run
-records.
+a6702c1 (`.ci/run` from a clean clone with an empty HOME): 7 passed, 0
+failed, in 11 minutes. That commit's flow differs from a9fb9cc only in
+`vt_swap.tcl`, which now skips the ports on a path; on the r52 database its
+first session swaps the same 17 cells.
 
 The partition `fgd_framer` is **signed off**: `signoff run
 signoff/fgd_framer.toml` gives SIGNOFF PASS on the routed database of run
