@@ -42,7 +42,7 @@ foreach {layer adjustment} $route_adjustments {
 
 set block [ord::get_db_block]
 
-source [file dirname [info script]]/net_names.tcl
+source [file dirname [info script]]/routed_rc.tcl
 rename_cell_nets
 
 # The fill goes before the parasitics are set up, since the estimator
@@ -104,9 +104,23 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 # -22.3 ps in shift against -15.9 ps in func at SS)
 set eco_hold_margin 12
 
+# The ingress ports lose more than that between this repair and the routed
+# database: r52 took ing_data[661] from +12.0 ps here to +1.7 ps at FF on
+# the final database, and sign-off read -2.4 ps there in shift mode (r53),
+# whose budget counts from scan_clk's mean arrival; flat timing, whose
+# budget counts from the mean arrival of every register, partition flops
+# included, read -13.3 ps at FF. Their repair asks 20 ps more, as in
+# groute_shift.tcl, by an earliest arrival 20 ps before the edge; the SDC's
+# value is set back afterwards.
+set ingress_ports [get_ports {ing_data[*] ing_valid ing_sof ing_cfg}]
+set eco_ingress_margin 20
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$eco_ingress_margin}] $ingress_ports
+
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $scan_enable_port]
+
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $ingress_ports
 
 # Timing after repair: extracted routes, placement estimates on the
 # changed nets

@@ -2,16 +2,14 @@
 # eco_rc.tcl : lajes_fgd parasitics of the routed database for eco.tcl
 # ============================================================================
 
-# Extraction in a session of its own: it rewrites the routed wires and drops
-# the router's patches, and a detailed route in the same session then read
-# the missing patches as violations (r43: 631,307 at 20% of its first pass).
+# Extraction in a session of its own (routed_rc.tcl): it drops the router's
+# patches, which a detailed route in the same session then reads as
+# violations.
 
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(DESIGN_SETTINGS)
-source [file dirname [info script]]/net_names.tcl
+source [file dirname [info script]]/routed_rc.tcl
 
 read_db $build_dir/7_route.odb
 rename_cell_nets
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_route.spef
+write_routed_spef $build_dir/7_route.spef

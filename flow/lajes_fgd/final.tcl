@@ -11,15 +11,9 @@ source [file dirname [info script]]/corners.tcl
 read_db $build_dir/7_vt.odb
 read_flow_corners $flow_corners
 
-# The tree's balance and SRAM buffers and the enable branch buffers share
-# their names with their output nets, which a Verilog netlist cannot hold
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-    }
-}
+# Nets named like a cell, which a Verilog netlist cannot hold, are renamed
+source [file dirname [info script]]/routed_rc.tcl
+rename_cell_nets
 
 # ----------------------------------------------------------------------------
 # Database and GDS
@@ -66,8 +60,7 @@ puts "GDS: $build_dir/8_final.gds, [file size $build_dir/8_final.gds] bytes"
 # Parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/8_final.spef
+write_routed_spef $build_dir/8_final.spef
 foreach corner $flow_corners {
     read_spef -corner $corner $build_dir/8_final.spef
 }

@@ -83,18 +83,18 @@ $(TOP_BUILD)/signature/route: FORCE
 	$(call signature,$(TOP_FLOW)/route.tcl $(TOP_COMMON))
 
 $(TOP_BUILD)/signature/eco: FORCE
-	$(call signature,$(TOP_FLOW)/eco_rc.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/net_names.tcl $(TOP_FLOW)/repair.tcl \
+	$(call signature,$(TOP_FLOW)/eco_rc.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/routed_rc.tcl $(TOP_FLOW)/repair.tcl \
 	    $(TOP_LATE) $(FRAMER_LIBS))
 
 $(TOP_BUILD)/signature/vt: FORCE
-	$(call signature,$(TOP_FLOW)/vt_swap_probe.tcl $(TOP_FLOW)/vt_swap.tcl $(TOP_FLOW)/net_names.tcl \
+	$(call signature,$(TOP_FLOW)/vt_swap_probe.tcl $(TOP_FLOW)/vt_swap.tcl $(TOP_FLOW)/routed_rc.tcl \
 	    $(TOP_LATE) $(FRAMER_LIBS))
 
 $(TOP_BUILD)/signature/abstract: FORCE
 	$(call signature,$(TOP_FLOW)/views.tcl $(TOP_LATE) $(FRAMER_LIBS))
 
 $(TOP_BUILD)/signature/final: FORCE $(FRAMER_VIEWS)/fgd_framer.gds
-	$(call signature,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/router_paths.tcl $(TOP_LATE) $(FRAMER_LIBS) \
+	$(call signature,$(TOP_FLOW)/final.tcl $(TOP_FLOW)/routed_rc.tcl $(TOP_FLOW)/router_paths.tcl $(TOP_LATE) $(FRAMER_LIBS) \
 	    $(FRAMER_VIEWS)/fgd_framer.gds)
 
 # ----------------------------------------------------------------------------

@@ -59,10 +59,9 @@ if {![info exists ::vt_probe]} {
 # Parasitics and timing of the routed database
 # ----------------------------------------------------------------------------
 
-source [file dirname [info script]]/net_names.tcl
+source [file dirname [info script]]/routed_rc.tcl
 rename_cell_nets
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_vt_probe.spef
+write_routed_spef $build_dir/7_vt_probe.spef
 
 set vt_corners {slow fast}
 read_flow_corners $vt_corners
