@@ -162,7 +162,9 @@ not exist yet is marked planned.
        of this finding was missed. On the top rebuilt from placement (r52,
        sign-off ``--only`` run r53) no clock repeater stands before them,
        and ``port_skew_ns`` reads 12.9 ps at SS, 16.5 ps at TT and 18.1 ps
-       at FF. No flow step holds them there; a clock-slew repair by driver
+       at FF, and after the post-route repair of r54 (whole sign-off run
+       r55, SIGNOFF PASS) 12.9 ps at SS, 16.4 ps at TT and 18.1 ps at FF.
+       No flow step holds them there; a clock-slew repair by driver
        copies, meant to, was withdrawn (r52, section 2)
    * - R11
      - The placed-cell budget of 8 x 19,000 + 18,000 = 170,000 left out SRAM
@@ -176,8 +178,9 @@ not exist yet is marked planned.
        placed), r34 (partition routed: 18,357 placed cells, ``placed_cells``
        of sign-off run r35), r40 (top routed: 38,231 placed cells of its
        own, 185,087 in all), r45 (top rebuilt: 38,201 and 185,057),
-       r50 (after the post-route repair: 39,018 and 185,874) and r53 (top
-       rebuilt in r52: 39,838 and 186,694), compared in
+       r50 (after the post-route repair: 39,018 and 185,874), r53 (top
+       rebuilt in r52: 39,838 and 186,694) and r55 (post-route repair with
+       the ingress hold margin, r54: 41,172 and 188,028), compared in
        the Lajes-FGD Design Specification, section 9.
        FIFO_DEPTH stays at 12; the excess over 170,000 is open
    * - R12
@@ -199,7 +202,8 @@ not exist yet is marked planned.
        +394.0 ps, with M4 at 51.3% of the cut (runs r44 and r45); after
        the post-route repair and a second route +331.7 ps and +397.1 ps
        (run r48); on the top rebuilt from placement +364.2 ps and
-       +365.4 ps, with M4 at 55.3% of the cut (run r52)
+       +365.4 ps, with M4 at 55.3% of the cut (run r52); after the
+       post-route repair of r54 +360.8 ps and +366.5 ps
    * - S1
      - The frame carried 656,640 payload bits of 696,320, which takes
        105.44 Gb/s at the nominal 111.81 Gb/s, while an OTUC slice supplies

@@ -30,8 +30,8 @@ and are kept exactly.
    * - Item
      - Name
    * - Top level
-     - ``lajes_fgd``, 38,231 placed cells of its own after routing
-       (run r40) and 16 SRAM macros
+     - ``lajes_fgd``, 41,172 placed cells of its own after routing and
+       the post-route repair (run r54) and 16 SRAM macros
    * - Partition (eight copies)
      - ``fgd_framer``, 18,357 placed cells after routing (run r34)
    * - Core clock
@@ -876,8 +876,9 @@ each figure.
 The cells of the top's own logic are given below in the same way, from the
 placement on the provisional outline (runs r10 to r19), from the global
 route on the routed partition's abstract (run r37) and from the routed top
-(run r40), whose global-route stage repairs hold twice at a 12 ps margin
-and so holds 1,443 more hold buffers than r37.
+(run r40, and run r54 after its post-route repair); r40's global-route
+stage repairs hold twice at a 12 ps margin and so holds 1,443 more hold
+buffers than r37.
 
 .. list-table:: Cells of ``lajes_fgd``, partitions and SRAMs aside
    :header-rows: 1
@@ -893,21 +894,23 @@ and so holds 1,443 more hold buffers than r37.
      - r10
    * - Repair buffers, hold buffers on SRAM and scan inputs included
      - 7,500 to 12,800
-     - 14,067
-     - r40
+     - 16,985
+     - r54
    * - Clock tree, balance buffers included
      - within 2,500, with the ports
-     - 1,051
-     - r40
+     - 1,073
+     - r54
    * - Total placed, fill and taps aside
      - 24,000 to 29,300
-     - 38,231
-     - r40
+     - 41,172
+     - r54
 
-The measured total is 8 x 18,357 + 38,231 = 185,087 placed cells after
-routing, against the planned 170,400 to 175,700. Hold buffers
-make most of the difference at both levels, because nearly every scan input
-needs one at the fast corner.
+The measured total is 8 x 18,357 + 41,172 = 188,028 placed cells after
+routing and the post-route repair (run r54; 185,087 after the first route,
+r40), against the planned 170,400 to 175,700. Hold buffers make most of
+the difference at both levels, because nearly every scan input needs one
+at the fast corner; the post-route repair's margin on the ingress ports
+added 1,334 of them at the top (r54).
 
 The plan over-counted the partition's logic. Its FIFO costs 511 cells an
 entry instead of 330, because the 160 flops of an entry drive a 12-to-1 read
@@ -920,7 +923,7 @@ and its repair and hold buffers lie at the top of their planned range.
 
 FIFO_DEPTH is 12 in the frozen RTL. Each entry is about 511 cells in a
 partition, or about 4,090 across the eight, so a depth of 8 would bring the
-routed total from 185,087 to about 168,700, nearer the 170,000 of the
+routed total from 188,028 to about 171,700, nearer the 170,000 of the
 requirements. That change is open: it needs the FIFO proofs and the
 partition's sign-off again, and the hold buffers that cause the excess stay
 with either depth. Nothing is padded and no function is cut.

@@ -51,3 +51,5 @@ r50,63adf86,lajes_fgd,signoff,9.6,,1.1,0,0,39018,5192.1,make signoff on the exis
 r51,71d2e4e,lajes_fgd,trial,18.8,,-15.5,0,0,,,post-route repair trial on branch eco2 from the r45 route: regional enable flops moved beside their gates and slew repaired to a 25% margin; route 0 violations in 2 h 16 min; sign-off --only: one pin over the slew limit at SS (0.324 ns; 9 pins in r50) but hold -15.5 ps at FF on two moved enable flops whose old parasitics the repair read; not taken; a tree with the gates held FIRM at the root kept them beside their flops but raised the insertion target to 694.5 ps at SS (over 595)
 r52,a9fb9cc,lajes_fgd,final,10.7,0.0,1.7,0,0,39838,5275.6,top rebuilt from placement with the partition views taken at a 100 ps input slew: cts run twice (probe of the tree builder's gate places; enable flops then moved beside their gates: within 1.2 um); tree target 524.9 ps and skew 47.7 ps at SS; global route setup +13.0 ps hold +10.8 ps; route stage one router pass (10258 violations in 26 min on 12 threads); post-route repair 821 cells (1 clock repeater, 178 slew buffers at a 25% margin, hold) and reroute 10152 1692 1322 30 2 2 0 violations in 1 h 15 min on 12 threads; setup -9.1 ps at SS then +10.7 ps after the Vt swap stage (17 cells RVT to LVT); hold +1.7 ps; core_clk 477.1 to 546.5 ps at SS (69.5 ps); router paths +364.2 and +365.4 ps
 r53,a9fb9cc,lajes_fgd,signoff,10.7,,-2.4,0,,39838,5275.6,sign-off --only on the r52 database (no whole run; drc not run): electrical passes (0 pins over; worst 87 ps at a partition input against its 100 ps view limit); clocks passes (port skew 12.9 ps at SS 16.5 at TT 18.1 at FF; clock-pin slew 53.4 ps at TT); slack fails on one endpoint (hold shift FF -2.4 ps at ing_data[661]); lvs routing parasitics placement power 228.2 mW and ir 1.71% pass; recorded; flat timing: func setup +24.0 ps at SS (from -46.4), hold -11.0 SS -13.3 FF on ingress, shift FF -6.9 ps, skew 175.7 ps SS, insertion 588.0 ps; check-slvt (0%) and check-scan (16 chains, 35288 flops) pass on the r52 netlists; make handoff rebuilt from r34 and r52
+r54,79821d6,lajes_fgd,final,12.4,0.0,5.7,0,,41172,5372.9,post-route repair stages run again on the r52 route with 20 ps more hold asked of the ingress ports in eco.tcl: 1405 hold endpoints under the repair target (worst -31.5 ps) and 2155 new or resized cells (821 in r52); reroute 10094 1749 1337 15 3 3 0 violations in 1 h 33 min on 12 threads; the same 17 Vt swaps; setup +12.4 ps at SS and hold +5.7 ps in the flow; core_clk 477.0 to 544.8 ps at SS (67.8 ps); router paths +360.8 and +366.5 ps; 188028 placed cells in all
+r55,79821d6,lajes_fgd,signoff,12.4,,5.7,0,0,41172,5372.9,whole signoff run on the r54 database: SIGNOFF PASS (29 checks passed in 1 h 52 min; drc 0 markers; lvs; electrical 0 pins over; clocks port skew 12.9 ps SS 16.4 TT 18.1 FF and clock-pin slew 49.8 ps TT; power 228.5 mW; ir 1.71%; coverage 97.9/98.1%; mutants 86.7/95%); recorded; own checks: flat timing fails (shift FF hold -4.9 ps at scan_in[11] into the first flop of chain 11; core_clk skew 173.8 ps SS 115.9 ps FF; func setup +25.7 and hold +16.2 ps at SS pass); check-slvt 0% check-scan (16 chains 35288 flops) check-floorplan-lajes_fgd and check-x pass; make handoff rebuilt from r34 and r54
