@@ -26,7 +26,8 @@ post-route repair, Vt swap and final stages run again on the r52 route with
 the flow of commit 79821d6) and its sign-off figures from run r55, the whole
 `signoff run signoff/lajes_fgd.toml` on that database, with the project's
 own checks. The partition's figures come from r34 and its sign-off runs r35
-and r50.
+and r50. CI of commit b4115b5 (`.ci/run` from a clean clone with an empty
+HOME): 7 passed, 0 failed, in 11 minutes.
 
 Both levels are **signed off**:
 
