@@ -58,8 +58,9 @@ checks:
   hold by 4.9 ps at the first flop of chain 11, from `scan_in[11]` (5
   endpoints), whose register the tree clocks 62 ps after the flat mean
   arrival. The flat run counts port budgets from the mean arrival of every
-  register, partition flops included. A repair with the same 20 ps margin
-  on the scan inputs is the next step;
+  register, partition flops included. A trial with the same 20 ps margin
+  on the scan inputs (r56, not taken) closed it but left functional hold at
+  FF 1.6 ps short on another ingress path;
 * core_clk skew across top and partitions, from the earliest early to the
   latest late arrival: 173.8 ps at SS and 115.9 ps at FF against 100 ps
   (the flow's figure on mean arrivals is 67.8 ps at SS); insertion 586.0 ps
