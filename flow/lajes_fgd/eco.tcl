@@ -109,11 +109,18 @@ set eco_hold_margin 12
 # the final database, and sign-off read -2.4 ps there in shift mode (r53),
 # whose budget counts from scan_clk's mean arrival; flat timing, whose
 # budget counts from the mean arrival of every register, partition flops
-# included, read -13.3 ps at FF. Their repair asks 20 ps more, as in
-# groute_shift.tcl, by an earliest arrival 20 ps before the edge; the SDC's
-# value is set back afterwards.
-set ingress_ports [get_ports {ing_data[*] ing_valid ing_sof ing_cfg}]
-set eco_ingress_margin 20
+# included, read -13.3 ps at FF. Their repair asks more, by an earliest
+# arrival before the edge; the SDC's value is set back afterwards. 20 ps
+# (r54) left flat timing +0.3 ps at FF, and with the scan inputs added
+# -1.6 ps at ing_data[216] (r56): the flat budget counts from a mean that
+# the partitions' flops pull earlier than the top's (core_clk at FF: 296.0 ps
+# in sign-off r55, 259.3 ps in flat timing of r56; scan_clk 325.7 against
+# 286.5 ps in r55), so a port there needs about 37 ps of the top's slack.
+# 30 ps asks 10 ps more. The scan inputs take the same margin: they feed
+# the first flop of each chain, which the ingress registers begin, and flat
+# timing of r54 read them 4.9 ps short in shift mode at FF (r55).
+set ingress_ports [get_ports {ing_data[*] ing_valid ing_sof ing_cfg scan_in[*]}]
+set eco_ingress_margin 30
 set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$eco_ingress_margin}] $ingress_ports
 
 unset_case_analysis [get_ports $scan_enable_port]
