@@ -181,8 +181,11 @@ not exist yet is marked planned.
        r50 (after the post-route repair: 39,018 and 185,874), r53 (top
        rebuilt in r52: 39,838 and 186,694) and r55 (post-route repair with
        the ingress hold margin, r54: 41,172 and 188,028), compared in
-       the Lajes-FGD Design Specification, section 9.
-       FIFO_DEPTH stays at 12; the excess over 170,000 is open
+       the Lajes-FGD Design Specification, section 9. Run r58 built the
+       partition at FIFO_DEPTH 8 (15,659 placed cells, about 166,400 in
+       all) and ran the top testbench at 8 and 10: its ``scan`` test fails
+       at both depths (8 and 24 words before the test-mode underflow, 34
+       required). FIFO_DEPTH stays at 12; the excess over 170,000 is open
    * - R12
      - The router estimate put all 1,920 broadcast nets on M6 with LVT flops,
        but M6 holds about 1,000 tracks at the centre cut, and RVT flops give

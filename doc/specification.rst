@@ -921,12 +921,15 @@ the plan. Its hold buffers take that back, and the routed partition ends 57
 cells above the plan. The top's own logic is 7,650 cells above its estimate,
 and its repair and hold buffers lie at the top of their planned range.
 
-FIFO_DEPTH is 12 in the frozen RTL. Each entry is about 511 cells in a
-partition, or about 4,090 across the eight, so a depth of 8 would bring the
-routed total from 188,028 to about 171,700, nearer the 170,000 of the
-requirements. That change is open: it needs the FIFO proofs and the
-partition's sign-off again, and the hold buffers that cause the excess stay
-with either depth. Nothing is padded and no function is cut.
+FIFO_DEPTH is 12 in the frozen RTL. A depth of 8 comes nearest to 170,000:
+the partition routed at that depth holds 15,659 placed cells (run r58), which
+would put the total near 166,400 with the top unchanged. Depths 8 and 10 fail
+the top testbench's ``scan`` test, however. In test mode an instance reads
+faster than it is written and starts reading at a fill of FIFO_DEPTH - 2
+words, so it sends 8 words at depth 8 and 24 at depth 10 before it
+underflows, where the test requires row 0 (34 words) to leave exact. Depth
+12 sends 37. FIFO_DEPTH therefore stays at 12, and the excess over 170,000
+is open. Nothing is padded and no function is cut.
 
 10. Verification and sign-off
 =============================

@@ -54,3 +54,5 @@ r53,a9fb9cc,lajes_fgd,signoff,10.7,,-2.4,0,,39838,5275.6,sign-off --only on the 
 r54,79821d6,lajes_fgd,final,12.4,0.0,5.7,0,,41172,5372.9,post-route repair stages run again on the r52 route with 20 ps more hold asked of the ingress ports in eco.tcl: 1405 hold endpoints under the repair target (worst -31.5 ps) and 2155 new or resized cells (821 in r52); reroute 10094 1749 1337 15 3 3 0 violations in 1 h 33 min on 12 threads; the same 17 Vt swaps; setup +12.4 ps at SS and hold +5.7 ps in the flow; core_clk 477.0 to 544.8 ps at SS (67.8 ps); router paths +360.8 and +366.5 ps; 188028 placed cells in all
 r55,79821d6,lajes_fgd,signoff,12.4,,5.7,0,0,41172,5372.9,whole signoff run on the r54 database: SIGNOFF PASS (29 checks passed in 1 h 52 min; drc 0 markers; lvs; electrical 0 pins over; clocks port skew 12.9 ps SS 16.4 TT 18.1 FF and clock-pin slew 49.8 ps TT; power 228.5 mW; ir 1.71%; coverage 97.9/98.1%; mutants 86.7/95%); recorded; own checks: flat timing fails (shift FF hold -4.9 ps at scan_in[11] into the first flop of chain 11; core_clk skew 173.8 ps SS 115.9 ps FF; func setup +25.7 and hold +16.2 ps at SS pass); check-slvt 0% check-scan (16 chains 35288 flops) check-floorplan-lajes_fgd and check-x pass; make handoff rebuilt from r34 and r54
 r56,5e2825a,lajes_fgd,trial,12.6,0.0,5.6,0,,,,post-route repair trial on branch eco-scanin (not on main) from a copy of the r54 build: eco.tcl gives scan_in[*] the ingress ports' 20 ps hold margin; 2175 new or resized cells (20 more than r54); reroute 0 violations in 1 h 21 min; setup +12.6 ps and hold +5.6 ps in the flow; flat timing: shift FF hold passes (+0.3 ps inside the partitions; -4.9 ps in r55) but func FF hold misses by 1.6 ps at ing_data[216] (2 endpoints; +0.3 ps in r55), so the reroute's spread on the ingress paths exceeds what the margin leaves; no sign-off run; not taken
+r58,1ce2157,fgd_framer,trial,88.3,0.0,-3.7,0,,15659,2359.6,FIFO_DEPTH 8 on branch fifo8 and 10 in a scratch worktree (not on main): synthesis 12094 cells and 1733.6 um2 at 8 (14042 and 2039.1 at 12); partition routed at 8 with 0 router violations and 15659 placed cells (18357 at 12) so about 166400 in all with the top unchanged; flow hold -3.7 ps after extraction; partition bench passes; top bench fails test=scan at 8 and 10 (8 and 24 words before the test-mode underflow against the 34 of row 0; 37 at 12); FIFO_DEPTH stays 12; record runs/r58_fgd_framer_fifo_depth.rst
+r59,1ce2157,lajes_fgd,diagnostic,,,,,,,,flat timing func SS and FF on the r54 and r34 netlists with every derate set to 1.0 (make check-flat-timing with an extra SDC; build in /var/cache): core_clk over all sinks 433.9 to 558.1 ps at SS (124.2 ps) and 254.0 to 340.1 ps at FF (86.2 ps) against 173.8 and 115.9 ps from earliest early to latest late arrival in r55; top flops 94.5 ps partition flops 99.8 ps branch gate0 108.2 ps at SS; a measurement only
