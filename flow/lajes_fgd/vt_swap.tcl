@@ -11,7 +11,8 @@
 #
 # Two sessions. The first (vt_swap_probe.tcl) extracts the routes, and in up
 # to four passes swaps every RVT combinational cell on a path under the
-# margin at SS to LVT, then writes the swaps to reports/7_vt.swaps.txt with
+# margin at SS to LVT, and the driver of each partition input near its slew
+# limit too, then writes the swaps to reports/7_vt.swaps.txt with
 # the timing before and after. Extraction rewrites the routed wires and
 # drops the router's patches, so that session writes no database. The
 # second session applies the listed swaps to 7_eco.odb and writes 7_vt.odb.
@@ -103,6 +104,62 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$count == 0} {
         break
     }
+}
+
+# ----------------------------------------------------------------------------
+# Slew at the partition inputs
+# ----------------------------------------------------------------------------
+
+# The partition's views allow 100 ps at each data input, and the reroute
+# after the post-route repair can lengthen a net past it: r57 left
+# u_framer7/cfg_frame[4] at 102.9 ps at SS behind an RVT BUFx5. The driver
+# of each partition input over 90 ps at SS goes to its LVT twin.
+set vt_partition_slew 90.0
+
+proc slow_slew {pin} {
+    array set keys {-scenes slow}
+    set scenes [sta::parse_scenes_or_all keys]
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+        }
+    }
+    return $worst
+}
+
+set slow_inputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fgd_framer"} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin  [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [slow_slew $pin]
+        if {$slew > $vt_partition_slew} {
+            lappend slow_inputs [list $iterm $pin $slew]
+        }
+    }
+}
+puts "Vt swap: [llength $slow_inputs] partition inputs over $vt_partition_slew ps at SS"
+foreach entry $slow_inputs {
+    lassign $entry iterm pin slew
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    set twin ""
+    if {$driver ne "" && ![$driver isDoNotTouch] && ![[$driver getMaster] isSequential]} {
+        set twin [lvt_twin [[$driver getMaster] getName]]
+    }
+    if {$twin eq ""} {
+        puts "Vt swap: [get_full_name $pin] at $slew ps has no driver to swap"
+        continue
+    }
+    $driver swapMaster $twin
+    dict set swapped [$driver getName] [$twin getName]
+    puts "Vt swap: [get_full_name $pin] from $slew to [slow_slew $pin] ps, [$driver getName] to [$twin getName]"
 }
 
 set file [open $swap_file w]
