@@ -180,7 +180,8 @@ not exist yet is marked planned.
        own, 185,087 in all), r45 (top rebuilt: 38,201 and 185,057),
        r50 (after the post-route repair: 39,018 and 185,874), r53 (top
        rebuilt in r52: 39,838 and 186,694) and r55 (post-route repair with
-       the ingress hold margin, r54: 41,172 and 188,028), compared in
+       the ingress hold margin, r54: 41,172 and 188,028) and r57 (clean
+       rebuild with a 30 ps ingress margin: 41,940 and 188,796), compared in
        the Lajes-FGD Design Specification, section 9. Run r58 built the
        partition at FIFO_DEPTH 8 (15,659 placed cells, about 166,400 in
        all) and ran the top testbench at 8 and 10: its ``scan`` test fails
@@ -206,7 +207,8 @@ not exist yet is marked planned.
        the post-route repair and a second route +331.7 ps and +397.1 ps
        (run r48); on the top rebuilt from placement +364.2 ps and
        +365.4 ps, with M4 at 55.3% of the cut (run r52); after the
-       post-route repair of r54 +360.8 ps and +366.5 ps
+       post-route repair of r54 +360.8 ps and +366.5 ps; on the clean
+       rebuild r57 +368.6 ps and +350.7 ps
    * - S1
      - The frame carried 656,640 payload bits of 696,320, which takes
        105.44 Gb/s at the nominal 111.81 Gb/s, while an OTUC slice supplies

@@ -30,8 +30,8 @@ and are kept exactly.
    * - Item
      - Name
    * - Top level
-     - ``lajes_fgd``, 41,172 placed cells of its own after routing and
-       the post-route repair (run r54) and 16 SRAM macros
+     - ``lajes_fgd``, 41,940 placed cells of its own after routing and
+       the post-route repair (run r57) and 16 SRAM macros
    * - Partition (eight copies)
      - ``fgd_framer``, 18,357 placed cells after routing (run r34)
    * - Core clock
@@ -876,7 +876,7 @@ each figure.
 The cells of the top's own logic are given below in the same way, from the
 placement on the provisional outline (runs r10 to r19), from the global
 route on the routed partition's abstract (run r37) and from the routed top
-(run r40, and run r54 after its post-route repair); r40's global-route
+(run r40, and run r57 after its post-route repair); r40's global-route
 stage repairs hold twice at a 12 ps margin and so holds 1,443 more hold
 buffers than r37.
 
@@ -894,23 +894,24 @@ buffers than r37.
      - r10
    * - Repair buffers, hold buffers on SRAM and scan inputs included
      - 7,500 to 12,800
-     - 16,985
-     - r54
+     - 17,753
+     - r57
    * - Clock tree, balance buffers included
      - within 2,500, with the ports
      - 1,073
-     - r54
+     - r57
    * - Total placed, fill and taps aside
      - 24,000 to 29,300
-     - 41,172
-     - r54
+     - 41,940
+     - r57
 
-The measured total is 8 x 18,357 + 41,172 = 188,028 placed cells after
-routing and the post-route repair (run r54; 185,087 after the first route,
-r40), against the planned 170,400 to 175,700. Hold buffers make most of
-the difference at both levels, because nearly every scan input needs one
-at the fast corner; the post-route repair's margin on the ingress ports
-added 1,334 of them at the top (r54).
+The measured total is 8 x 18,357 + 41,940 = 188,796 placed cells after
+routing and the post-route repair (run r57, the clean rebuild; 185,087
+after the first route, r40), against the planned 170,400 to 175,700. Hold
+buffers make most of the difference at both levels, because nearly every
+scan input needs one at the fast corner. The post-route repair's hold
+margin on the ingress ports and scan inputs added 1,334 cells at 20 ps
+(r54) and 768 more at 30 ps (r57).
 
 The plan over-counted the partition's logic. Its FIFO costs 511 cells an
 entry instead of 330, because the 160 flops of an entry drive a 12-to-1 read

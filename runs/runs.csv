@@ -56,3 +56,5 @@ r55,79821d6,lajes_fgd,signoff,12.4,,5.7,0,0,41172,5372.9,whole signoff run on th
 r56,5e2825a,lajes_fgd,trial,12.6,0.0,5.6,0,,,,post-route repair trial on branch eco-scanin (not on main) from a copy of the r54 build: eco.tcl gives scan_in[*] the ingress ports' 20 ps hold margin; 2175 new or resized cells (20 more than r54); reroute 0 violations in 1 h 21 min; setup +12.6 ps and hold +5.6 ps in the flow; flat timing: shift FF hold passes (+0.3 ps inside the partitions; -4.9 ps in r55) but func FF hold misses by 1.6 ps at ing_data[216] (2 endpoints; +0.3 ps in r55), so the reroute's spread on the ingress paths exceeds what the margin leaves; no sign-off run; not taken
 r58,1ce2157,fgd_framer,trial,88.3,0.0,-3.7,0,,15659,2359.6,FIFO_DEPTH 8 on branch fifo8 and 10 in a scratch worktree (not on main): synthesis 12094 cells and 1733.6 um2 at 8 (14042 and 2039.1 at 12); partition routed at 8 with 0 router violations and 15659 placed cells (18357 at 12) so about 166400 in all with the top unchanged; flow hold -3.7 ps after extraction; partition bench passes; top bench fails test=scan at 8 and 10 (8 and 24 words before the test-mode underflow against the 34 of row 0; 37 at 12); FIFO_DEPTH stays 12; record runs/r58_fgd_framer_fifo_depth.rst
 r59,1ce2157,lajes_fgd,diagnostic,,,,,,,,flat timing func SS and FF on the r54 and r34 netlists with every derate set to 1.0 (make check-flat-timing with an extra SDC; build in /var/cache): core_clk over all sinks 433.9 to 558.1 ps at SS (124.2 ps) and 254.0 to 340.1 ps at FF (86.2 ps) against 173.8 and 115.9 ps from earliest early to latest late arrival in r55; top flops 94.5 ps partition flops 99.8 ps branch gate0 108.2 ps at SS; a measurement only
+r57,1ce2157,lajes_fgd,final,17.3,0.0,5.6,0,,41940,5428.8,make signoff from a clean checkout (fresh clone and empty build folder; partition layout at 9ac82e4 with the same partition inputs then the rest at 1ce2157): partition layout 5206 s and sign-off SIGNOFF PASS in 2451 s with r34/r35's figures exactly; top layout from synthesis 11368 s: post-route repair with the 30 ps ingress and scan-input hold margin 2923 new or resized cells (1487 hold endpoints worst -41.5 ps); reroute 10424 1852 1494 19 0 violations in 1 h 15 min on 12 threads; the same 17 Vt swaps; setup +17.3 ps hold +5.6 ps in the flow; core_clk 476.9 to 544.5 ps at SS (67.6 ps); router paths +368.6 and +350.7 ps; 188796 placed cells in all; record runs/r57_make_signoff_clean.rst
+r60,e00016d,lajes_fgd,final,17.3,0.0,5.6,0,,41940,5428.8,vt stage and after run again on a copy of the r57 build with the partition-input slew swap in vt_swap.tcl: u_framer7/cfg_frame[4] from 102.9 to 91.2 ps at SS by its driver place14413 BUFx5 RVT to LVT (18 swaps in all); no route change; timing unchanged; record runs/r60_lajes_fgd_slew_swap.rst
