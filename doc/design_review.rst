@@ -163,7 +163,8 @@ not exist yet is marked planned.
        sign-off ``--only`` run r53) no clock repeater stands before them,
        and ``port_skew_ns`` reads 12.9 ps at SS, 16.5 ps at TT and 18.1 ps
        at FF, and after the post-route repair of r54 (whole sign-off run
-       r55, SIGNOFF PASS) 12.9 ps at SS, 16.4 ps at TT and 18.1 ps at FF.
+       r55, SIGNOFF PASS) 12.9 ps at SS, 16.4 ps at TT and 18.1 ps at FF,
+       and on the clean rebuild 13.7 ps, 15.9 ps and 17.6 ps (r57, r61).
        No flow step holds them there; a clock-slew repair by driver
        copies, meant to, was withdrawn (r52, section 2)
    * - R11

@@ -40,13 +40,21 @@ every stage up to date (1 s); every top stage ran from synthesis.
 3. Figures
 ==========
 
-Steps of ``make signoff`` (``build/signoff/summary.txt``)::
+Steps of ``make signoff`` (``build/signoff/summary.txt``; 5 h 1 min from
+the restart at 13:36 to 18:37, the partition's layout before it aside)::
 
     PASS  fgd_framer_layout         1 s
     PASS  fgd_framer_signoff     2451 s  SIGNOFF PASS
     PASS  lajes_fgd_layout      11368 s
+    FAIL  lajes_fgd_signoff      6695 s  SIGNOFF FAIL
     PASS  floorplan                13 s
     PASS  clock_tree               64 s
+    FAIL  flat_timing            1723 s
+    PASS  slvt                      9 s
+    PASS  scan_shift              351 s
+    PASS  four_state               22 s
+    PASS  handoff                   3 s
+    signoff: 9 passed, 2 open or failed
 
 The partition rebuilt from the clean checkout gives the figures of r34 and
 r35 exactly: 18,357 placed cells, setup +106.7 ps, hold +0.3 ps, power
@@ -103,3 +111,23 @@ netlists) is compared below with r55.
 
 Every hold figure of +0.3 ps lies inside the partitions, whose netlist did
 not change. The flat check now fails only on core_clk skew.
+
+The top's sign-off passed 28 checks and failed one::
+
+    FAIL  electrical   11 of 13 items passed, 1105 s
+            fail slew/func/SS: 1 pins over; worst u_framer7/cfg_frame[4] 0.1029 ns (at most 0.1)
+            fail slew/shift/SS: 1 pins over; worst u_framer7/cfg_frame[4] 0.1029 ns (at most 0.1)
+    SIGNOFF FAIL lajes_fgd (not signed off): 28 passed; failed: electrical
+
+Among the passes: slack (setup +17.3 ps at SS, hold +5.6 ps at FF), drc
+(0 violations), lvs, clocks (port skew 13.7, 15.9 and 17.6 ps at SS, TT and
+FF; clock-pin slew 49.8 ps at TT), power 228.7 mW, ir 1.71%, routing,
+gatesim, mutants, coverage, bench, goals and record (every figure within
+2% of r55's). The electrical miss is closed by a Vt swap in run r60.
+
+4. Not done
+===========
+
+``make signoff`` was not run again from a clean checkout of the commit that
+carries the fix (e00016d). The partition's layout ran at 9ac82e4 in an
+earlier session, so the run's wall time is that of two sessions.

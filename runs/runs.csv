@@ -25,7 +25,7 @@ r23,ee4395b,fgd_framer,groute,114.4,0.0,-17.7,0,,,,detailed_route refused its la
 r24,da2f7c7,fgd_framer,route,114.4,0.0,-17.7,0,,,,global route figures as r22; 13537 fill cells; detailed route unfinished after 70 minutes at the end of the time box
 r25,da2f7c7,fgd_framer,signoff,,,,,,,,signoff --only lock design bench coverage mutants size: 6 of 6 passed; lines and branches 100%; mutants 90% and 95% control; layout checks not run
 r26,aaedcfa,lajes_fgd,groute,7.1,0.0,10.1,0,,29953,,RTL of 91a2346 (packet register and gate-disable flops); placed +38.3 ps; router +354.3 and +444.6 ps; centre cut 1319 nets 30.3%; provisional partition view
-r27,da2f7c7,fgd_framer,route,,,,0,862,,,the r24 detailed route ended after its first optimization iteration without writing a database: 5523 violations after the 0th, 862 after the 1st (M2 eolKeepOut 228, M3 spacing 209); about 30 minutes an iteration on 4 threads
+r27,da2f7c7,fgd_framer,route,,,,0,862,,,"the r24 detailed route ended after its first optimization iteration without writing a database: 5523 violations after the 0th, 862 after the 1st (M2 eolKeepOut 228, M3 spacing 209); about 30 minutes an iteration on 4 threads"
 r28,9ca9e07,fgd_framer,groute,84.3,0.0,-2.6,0,,17592,2735,global route adjustments M2 0.55 and M3 0.45 move demand to M4 and M5 (28% and 26%); 91 hold buffers in repair; hold -2.6 ps left at FF
 r29,9ca9e07,fgd_framer,final,87.8,0.0,-2.9,0,0,17592,2735,detailed route converged to 0 violations in 7 iterations (4465 after the 0th) in 52 minutes on 8 threads; flow estimate with one SPEF for both corners; GDS and one view a corner written
 r30,e43b783,fgd_framer,signoff,87.8,0.0,-3.8,0,0,17592,2735,first whole sign-off run of the routed partition (r29): SIGNOFF FAIL on slack (hold -2.9 ps func FF on 6 endpoints and -3.8 ps shift FF on 8) and record (no runs/signoff.csv row); drc lvs ir routing clocks crossings equiv gatesim coverage mutants pass
@@ -38,23 +38,23 @@ r36,ec58966,lajes_fgd,cts,17.8,0.0,-1.6,,,,,top rebuilt from synthesis on the r3
 r37,ec58966,lajes_fgd,groute,11.1,0.0,-2.7,0,,,,global route on the r34 abstract with no overflow; 657 hold buffers in repair leave -2.7 ps; centre cut 1409 nets 37.6% (M4 52.8%); regional gate enables isolated from their scan branch
 r38,e9a4d04,lajes_fgd,route,,,,0,1662,,,detailed route of the r37 database on 8 threads: pin access 1.5 minutes; the 0th iteration (30.6 minutes) left 9854 violations (M2 eolKeepOut 1923 and M1 spacing 966 among them) and the 1st (39.9 minutes) 1662 (M1 spacing 548 and M2 eolKeepOut 276); 21 to 24 GB; stopped at the start of the 2nd iteration at landing
 r39,cfeaafc,lajes_fgd,groute,11.8,0.0,12.0,0,,38231,,global route from the r36 tree with two hold repairs at a 12 ps margin (2061 then 39 buffers; 38231 top cells); shift-mode stage: before the strobe model the transmit outputs read -243.5 ps of hold against the core tree's mean arrival; with it +12.5 ps and no repair
-r40,cfeaafc,lajes_fgd,route,,,,0,0,,,detailed route of the r39 database on 8 threads in 1 h 49 min (08:10 to 09:59): the final marker report is empty and the one after the 5th iteration holds 6 M1 spacing markers at OAI22x1 pins; the stage log was cut off by a second copy of the stage started by mistake and stopped at once, so the counts of the earlier iterations are not kept
-r41,cfeaafc,lajes_fgd,signoff,18.9,,-22.3,0,0,38231,5128.2,whole sign-off run of the r40 database: SIGNOFF FAIL, 21 checks pass (drc 0 and lvs among them); fails slack (hold -17.8 ps func FF and -22.3 ps shift SS after extraction) electrical (scan_mode slew 1.24 ns) clocks (clock-pin slew 69.2 ps at TT) ir (feed points off the straps; 5.35% with the regenerated points) and on configuration structure crossings equiv rtl (pass with the amended configuration); flat timing fails setup -22.6 ps and shift hold -110.6 ps inside the partitions; port_skew 24.9 ps
+r40,cfeaafc,lajes_fgd,route,,,,0,0,,,"detailed route of the r39 database on 8 threads in 1 h 49 min (08:10 to 09:59): the final marker report is empty and the one after the 5th iteration holds 6 M1 spacing markers at OAI22x1 pins; the stage log was cut off by a second copy of the stage started by mistake and stopped at once, so the counts of the earlier iterations are not kept"
+r41,cfeaafc,lajes_fgd,signoff,18.9,,-22.3,0,0,38231,5128.2,"whole sign-off run of the r40 database: SIGNOFF FAIL, 21 checks pass (drc 0 and lvs among them); fails slack (hold -17.8 ps func FF and -22.3 ps shift SS after extraction) electrical (scan_mode slew 1.24 ns) clocks (clock-pin slew 69.2 ps at TT) ir (feed points off the straps; 5.35% with the regenerated points) and on configuration structure crossings equiv rtl (pass with the amended configuration); flat timing fails setup -22.6 ps and shift hold -110.6 ps inside the partitions; port_skew 24.9 ps"
 r42,2eff0f2,lajes_fgd,grid,,,,,,,,IR probe (grid_probe.tcl) on the r40 database with the grid rebuilt: 6.62% for the r40 grid against sign-off 5.35%; 3.26% with M8 and M9 2 um every 6.25 um; 2.29% with wider SRAM M5 and M6 every 5.4 um and the pad feed; 1.39% with SRAM M7 every 4.18 um as well (taken)
-r44,3180b8e,lajes_fgd,groute,11.1,0.0,11.9,0,,38201,,top rebuilt from the power grid of grid.tcl: tree as r36 (488.7 to 537.0 ps at SS); global route with no overflow, 2013 and 21 hold buffers, centre cut 37.4% (M4 51.3%); groute_shift: 11 clock repeaters on 8 nets over 50 ps at TT (estimate), electrical repair with scan_mode and scan_en free (8 buffers), shift hold +11.9 ps with the ingress ports asked 20 ps more
-r45,3180b8e,lajes_fgd,final,22.0,0.0,-14.7,0,0,38201,5127.3,detailed route of the r44 database on 8 threads in 2 h 22 min: 10073 violations after the 0th iteration, 1730 after the 1st, 0 after the 6th; flow extraction: setup +22.0 ps at SS, hold -14.7 ps at FF; core_clk 470.1 to 538.5 ps at SS (68.4 ps); router paths +332.5 and +394.0 ps; 185057 placed cells in all
-r46,3180b8e,lajes_fgd,signoff,22.0,,-16.6,,,38201,,sign-off --only ir and --only slack electrical clocks on r45: ir passes (1.53% VDD 1.39% VSS); clocks passes (clock-pin slew 49.7 ps at TT; port skew 41.8 ps against 47.1 ps); slack fails on hold (-14.7 ps func FF, -16.6 ps shift FF); electrical fails (69 pins over 0.32 ns at SS, worst 0.408 ns on frame[6]); no whole run
-r47,3180b8e,lajes_fgd,eco,,,,,249,,,post-route repair of the r45 database (eco_rc.tcl then eco.tcl outside make): 821 cells (806 hold buffers for 796 endpoints within 12 ps) and 1620 nets cleared; with the extraction in its own session the detailed route read 609 violations at 20% of its first pass (r43: 631307) and 2016 after it, then 294 275 249 249 249; stopped in the 6th iteration, no database; markers on M1 and M2 between kept clock nets and VSS or other nets
+r44,3180b8e,lajes_fgd,groute,11.1,0.0,11.9,0,,38201,,"top rebuilt from the power grid of grid.tcl: tree as r36 (488.7 to 537.0 ps at SS); global route with no overflow, 2013 and 21 hold buffers, centre cut 37.4% (M4 51.3%); groute_shift: 11 clock repeaters on 8 nets over 50 ps at TT (estimate), electrical repair with scan_mode and scan_en free (8 buffers), shift hold +11.9 ps with the ingress ports asked 20 ps more"
+r45,3180b8e,lajes_fgd,final,22.0,0.0,-14.7,0,0,38201,5127.3,"detailed route of the r44 database on 8 threads in 2 h 22 min: 10073 violations after the 0th iteration, 1730 after the 1st, 0 after the 6th; flow extraction: setup +22.0 ps at SS, hold -14.7 ps at FF; core_clk 470.1 to 538.5 ps at SS (68.4 ps); router paths +332.5 and +394.0 ps; 185057 placed cells in all"
+r46,3180b8e,lajes_fgd,signoff,22.0,,-16.6,,,38201,,"sign-off --only ir and --only slack electrical clocks on r45: ir passes (1.53% VDD 1.39% VSS); clocks passes (clock-pin slew 49.7 ps at TT; port skew 41.8 ps against 47.1 ps); slack fails on hold (-14.7 ps func FF, -16.6 ps shift FF); electrical fails (69 pins over 0.32 ns at SS, worst 0.408 ns on frame[6]); no whole run"
+r47,3180b8e,lajes_fgd,eco,,,,,249,,,"post-route repair of the r45 database (eco_rc.tcl then eco.tcl outside make): 821 cells (806 hold buffers for 796 endpoints within 12 ps) and 1620 nets cleared; with the extraction in its own session the detailed route read 609 violations at 20% of its first pass (r43: 631307) and 2016 after it, then 294 275 249 249 249; stopped in the 6th iteration, no database; markers on M1 and M2 between kept clock nets and VSS or other nets"
 r48,b64b863,lajes_fgd,final,9.6,0.0,6.7,0,0,39018,5192.1,post-route repair of the r45 database with every signal net routed again from its guides: 863 cells (807 hold buffers; slew with a 10% margin: 34 buffers and 22 resized); detailed route 10080 1733 1298 20 4 4 0 violations in 2 h 17 min on 8 threads; flow extraction: setup +9.6 ps at SS and hold +6.7 ps at FF (from +22.0 and -14.7); core_clk 469.7 to 536.5 ps at SS (66.8 ps); router paths +331.7 and +397.1 ps
 r49,c715891,lajes_fgd,trial,,,,,,,,two clock trials on copies of the r45 databases judged by flat timing on placement estimates: partition scan_clk pins balanced to their core_clk pins (43 buffers) moved the worst shift hold inside a partition from -67.5 to -51.6 ps at SS (direction reversed: separate 550 ps paths under 5% OCV) and from -70.9 to -19.4 ps at FF; partition insertion at its view's midpoint in the tree balance: skew 179.1 to 162.3 ps but setup -51.5 to -56.0 ps; neither taken
-r50,63adf86,lajes_fgd,signoff,9.6,,1.1,0,0,39018,5192.1,make signoff on the existing build (partition r34 and top r48): partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL with 27 checks passed (drc 0 lvs slack clocks ir 1.53% power 228.2 mW coverage 97.9/98.1% mutants 86.7/95%); fails electrical (9 pins over 0.32 ns at SS, worst 0.385 ns on calendar[0]); slack failed only on its stale pending row and record on the moved hold figure; port skew 39.8 ps; placed cells 185874 in all
+r50,63adf86,lajes_fgd,signoff,9.6,,1.1,0,0,39018,5192.1,"make signoff on the existing build (partition r34 and top r48): partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL with 27 checks passed (drc 0 lvs slack clocks ir 1.53% power 228.2 mW coverage 97.9/98.1% mutants 86.7/95%); fails electrical (9 pins over 0.32 ns at SS, worst 0.385 ns on calendar[0]); slack failed only on its stale pending row and record on the moved hold figure; port skew 39.8 ps; placed cells 185874 in all"
 r51,71d2e4e,lajes_fgd,trial,18.8,,-15.5,0,0,,,post-route repair trial on branch eco2 from the r45 route: regional enable flops moved beside their gates and slew repaired to a 25% margin; route 0 violations in 2 h 16 min; sign-off --only: one pin over the slew limit at SS (0.324 ns; 9 pins in r50) but hold -15.5 ps at FF on two moved enable flops whose old parasitics the repair read; not taken; a tree with the gates held FIRM at the root kept them beside their flops but raised the insertion target to 694.5 ps at SS (over 595)
-r52,a9fb9cc,lajes_fgd,final,10.7,0.0,1.7,0,0,39838,5275.6,top rebuilt from placement with the partition views taken at a 100 ps input slew: cts run twice (probe of the tree builder's gate places; enable flops then moved beside their gates: within 1.2 um); tree target 524.9 ps and skew 47.7 ps at SS; global route setup +13.0 ps hold +10.8 ps; route stage one router pass (10258 violations in 26 min on 12 threads); post-route repair 821 cells (1 clock repeater, 178 slew buffers at a 25% margin, hold) and reroute 10152 1692 1322 30 2 2 0 violations in 1 h 15 min on 12 threads; setup -9.1 ps at SS then +10.7 ps after the Vt swap stage (17 cells RVT to LVT); hold +1.7 ps; core_clk 477.1 to 546.5 ps at SS (69.5 ps); router paths +364.2 and +365.4 ps
-r53,a9fb9cc,lajes_fgd,signoff,10.7,,-2.4,0,,39838,5275.6,sign-off --only on the r52 database (no whole run; drc not run): electrical passes (0 pins over; worst 87 ps at a partition input against its 100 ps view limit); clocks passes (port skew 12.9 ps at SS 16.5 at TT 18.1 at FF; clock-pin slew 53.4 ps at TT); slack fails on one endpoint (hold shift FF -2.4 ps at ing_data[661]); lvs routing parasitics placement power 228.2 mW and ir 1.71% pass; recorded; flat timing: func setup +24.0 ps at SS (from -46.4), hold -11.0 SS -13.3 FF on ingress, shift FF -6.9 ps, skew 175.7 ps SS, insertion 588.0 ps; check-slvt (0%) and check-scan (16 chains, 35288 flops) pass on the r52 netlists; make handoff rebuilt from r34 and r52
+r52,a9fb9cc,lajes_fgd,final,10.7,0.0,1.7,0,0,39838,5275.6,"top rebuilt from placement with the partition views taken at a 100 ps input slew: cts run twice (probe of the tree builder's gate places; enable flops then moved beside their gates: within 1.2 um); tree target 524.9 ps and skew 47.7 ps at SS; global route setup +13.0 ps hold +10.8 ps; route stage one router pass (10258 violations in 26 min on 12 threads); post-route repair 821 cells (1 clock repeater, 178 slew buffers at a 25% margin, hold) and reroute 10152 1692 1322 30 2 2 0 violations in 1 h 15 min on 12 threads; setup -9.1 ps at SS then +10.7 ps after the Vt swap stage (17 cells RVT to LVT); hold +1.7 ps; core_clk 477.1 to 546.5 ps at SS (69.5 ps); router paths +364.2 and +365.4 ps"
+r53,a9fb9cc,lajes_fgd,signoff,10.7,,-2.4,0,,39838,5275.6,"sign-off --only on the r52 database (no whole run; drc not run): electrical passes (0 pins over; worst 87 ps at a partition input against its 100 ps view limit); clocks passes (port skew 12.9 ps at SS 16.5 at TT 18.1 at FF; clock-pin slew 53.4 ps at TT); slack fails on one endpoint (hold shift FF -2.4 ps at ing_data[661]); lvs routing parasitics placement power 228.2 mW and ir 1.71% pass; recorded; flat timing: func setup +24.0 ps at SS (from -46.4), hold -11.0 SS -13.3 FF on ingress, shift FF -6.9 ps, skew 175.7 ps SS, insertion 588.0 ps; check-slvt (0%) and check-scan (16 chains, 35288 flops) pass on the r52 netlists; make handoff rebuilt from r34 and r52"
 r54,79821d6,lajes_fgd,final,12.4,0.0,5.7,0,,41172,5372.9,post-route repair stages run again on the r52 route with 20 ps more hold asked of the ingress ports in eco.tcl: 1405 hold endpoints under the repair target (worst -31.5 ps) and 2155 new or resized cells (821 in r52); reroute 10094 1749 1337 15 3 3 0 violations in 1 h 33 min on 12 threads; the same 17 Vt swaps; setup +12.4 ps at SS and hold +5.7 ps in the flow; core_clk 477.0 to 544.8 ps at SS (67.8 ps); router paths +360.8 and +366.5 ps; 188028 placed cells in all
 r55,79821d6,lajes_fgd,signoff,12.4,,5.7,0,0,41172,5372.9,whole signoff run on the r54 database: SIGNOFF PASS (29 checks passed in 1 h 52 min; drc 0 markers; lvs; electrical 0 pins over; clocks port skew 12.9 ps SS 16.4 TT 18.1 FF and clock-pin slew 49.8 ps TT; power 228.5 mW; ir 1.71%; coverage 97.9/98.1%; mutants 86.7/95%); recorded; own checks: flat timing fails (shift FF hold -4.9 ps at scan_in[11] into the first flop of chain 11; core_clk skew 173.8 ps SS 115.9 ps FF; func setup +25.7 and hold +16.2 ps at SS pass); check-slvt 0% check-scan (16 chains 35288 flops) check-floorplan-lajes_fgd and check-x pass; make handoff rebuilt from r34 and r54
-r56,5e2825a,lajes_fgd,trial,12.6,0.0,5.6,0,,,,post-route repair trial on branch eco-scanin (not on main) from a copy of the r54 build: eco.tcl gives scan_in[*] the ingress ports' 20 ps hold margin; 2175 new or resized cells (20 more than r54); reroute 0 violations in 1 h 21 min; setup +12.6 ps and hold +5.6 ps in the flow; flat timing: shift FF hold passes (+0.3 ps inside the partitions; -4.9 ps in r55) but func FF hold misses by 1.6 ps at ing_data[216] (2 endpoints; +0.3 ps in r55), so the reroute's spread on the ingress paths exceeds what the margin leaves; no sign-off run; not taken
+r56,5e2825a,lajes_fgd,trial,12.6,0.0,5.6,0,,,,"post-route repair trial on branch eco-scanin (not on main) from a copy of the r54 build: eco.tcl gives scan_in[*] the ingress ports' 20 ps hold margin; 2175 new or resized cells (20 more than r54); reroute 0 violations in 1 h 21 min; setup +12.6 ps and hold +5.6 ps in the flow; flat timing: shift FF hold passes (+0.3 ps inside the partitions; -4.9 ps in r55) but func FF hold misses by 1.6 ps at ing_data[216] (2 endpoints; +0.3 ps in r55), so the reroute's spread on the ingress paths exceeds what the margin leaves; no sign-off run; not taken"
 r58,1ce2157,fgd_framer,trial,88.3,0.0,-3.7,0,,15659,2359.6,FIFO_DEPTH 8 on branch fifo8 and 10 in a scratch worktree (not on main): synthesis 12094 cells and 1733.6 um2 at 8 (14042 and 2039.1 at 12); partition routed at 8 with 0 router violations and 15659 placed cells (18357 at 12) so about 166400 in all with the top unchanged; flow hold -3.7 ps after extraction; partition bench passes; top bench fails test=scan at 8 and 10 (8 and 24 words before the test-mode underflow against the 34 of row 0; 37 at 12); FIFO_DEPTH stays 12; record runs/r58_fgd_framer_fifo_depth.rst
 r59,1ce2157,lajes_fgd,diagnostic,,,,,,,,flat timing func SS and FF on the r54 and r34 netlists with every derate set to 1.0 (make check-flat-timing with an extra SDC; build in /var/cache): core_clk over all sinks 433.9 to 558.1 ps at SS (124.2 ps) and 254.0 to 340.1 ps at FF (86.2 ps) against 173.8 and 115.9 ps from earliest early to latest late arrival in r55; top flops 94.5 ps partition flops 99.8 ps branch gate0 108.2 ps at SS; a measurement only
-r57,1ce2157,lajes_fgd,final,17.3,0.0,5.6,0,,41940,5428.8,make signoff from a clean checkout (fresh clone and empty build folder; partition layout at 9ac82e4 with the same partition inputs then the rest at 1ce2157): partition layout 5206 s and sign-off SIGNOFF PASS in 2451 s with r34/r35's figures exactly; top layout from synthesis 11368 s: post-route repair with the 30 ps ingress and scan-input hold margin 2923 new or resized cells (1487 hold endpoints worst -41.5 ps); reroute 10424 1852 1494 19 0 violations in 1 h 15 min on 12 threads; the same 17 Vt swaps; setup +17.3 ps hold +5.6 ps in the flow; core_clk 476.9 to 544.5 ps at SS (67.6 ps); router paths +368.6 and +350.7 ps; 188796 placed cells in all; record runs/r57_make_signoff_clean.rst
+r57,1ce2157,lajes_fgd,signoff,17.3,0.0,5.6,0,0,41940,5428.8,make signoff from a clean checkout (fresh clone and empty build folder; partition layout at 9ac82e4 with the same partition inputs then the rest at 1ce2157): partition layout 5206 s and sign-off SIGNOFF PASS in 2451 s with r34/r35's figures exactly; top layout from synthesis 11368 s: post-route repair with the 30 ps ingress and scan-input hold margin 2923 new or resized cells (1487 hold endpoints worst -41.5 ps); reroute 10424 1852 1494 19 0 violations in 1 h 15 min on 12 threads; the same 17 Vt swaps; setup +17.3 ps hold +5.6 ps in the flow; core_clk 476.9 to 544.5 ps at SS (67.6 ps); router paths +368.6 and +350.7 ps; 188796 placed cells in all; top sign-off step: SIGNOFF FAIL with 28 checks passed and electrical failed (u_framer7/cfg_frame[4] 102.9 ps at SS against the view's 100 ps); drc 0 violations; lvs; slack setup +17.3 ps hold +5.6 ps; clocks port skew 13.7 ps SS 15.9 TT 17.6 FF and clock-pin slew 49.8 ps TT; power 228.7 mW; ir 1.71%; record passes within 2% of r55; own checks: flat timing fails only on core_clk skew (173.6 ps SS 115.6 ps FF) with setup +30.5 ps and hold +14.2/+0.3 ps in both modes; slvt 0% scan shift 16 chains four-state floorplan clock_tree handoff pass; not recorded; make signoff: 9 passed 2 failed; record runs/r57_make_signoff_clean.rst
 r60,e00016d,lajes_fgd,final,17.3,0.0,5.6,0,,41940,5428.8,vt stage and after run again on a copy of the r57 build with the partition-input slew swap in vt_swap.tcl: u_framer7/cfg_frame[4] from 102.9 to 91.2 ps at SS by its driver place14413 BUFx5 RVT to LVT (18 swaps in all); no route change; timing unchanged; record runs/r60_lajes_fgd_slew_swap.rst
