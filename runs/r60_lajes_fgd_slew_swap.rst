@@ -44,5 +44,19 @@ The flow's extraction reads the same 102.9 ps as sign-off. Timing in the
 final stage is unchanged: setup +17.3 ps at SS, hold +5.6 ps. The 17 setup
 swaps are those of r52, r54 and r57.
 
-The whole sign-off on this database and the own checks are run r61 (section
-4).
+4. Sign-off (run r61)
+=====================
+
+``signoff run signoff/lajes_fgd.toml -j 4 --record`` on this database::
+
+    PASS  electrical   13 of 13 items passed, 945 s
+    PASS  slack        42 of 42 items passed, 946 s
+    PASS  drc          3 of 3 items passed, 5998 s
+    SIGNOFF PASS lajes_fgd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition input reads 91.2 ps at SS. Every other figure is that of
+r57: setup +17.3 ps, hold +5.6 ps, port skew 13.7, 15.9 and 17.6 ps,
+power 228.7 mW, ir 1.71%. The own checks on this database (make, in the
+same build) give flat timing as in r57, failing only on core_clk skew,
+and pass SLVT, scan shift, four-state and the floorplan check; make
+handoff rebuilt the views.

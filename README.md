@@ -11,68 +11,77 @@ hardened partition `fgd_framer` each frame one instance.
 
 ![Routed top level](doc/images/lajes_fgd_routed.png)
 
-The routed top level (run r54, M3 and M4 only): eight partitions on the north
+The routed top level (run r57, M3 and M4 only): eight partitions on the north
 edge, the staging SRAMs and their columns below them, the router logic's
 wiring around the trunk above the PLL keep-out (black) on the south edge.
-The placement is in `doc/images/lajes_fgd_placed.png` (run r52),
-the routed partition in `doc/images/fgd_framer_routed.png` (run r34).
+The placement is in `doc/images/lajes_fgd_placed.png` (run r52, the same
+placement in r57), the routed partition in `doc/images/fgd_framer_routed.png`
+(run r34).
 
 ## Status
 
 The figures on this page come from the runs named beside them; runs/runs.csv
 gives the commit of each run, and runs/*.rst a record of each run that
-decided something. The top's layout figures come from run r54 (the
-post-route repair, Vt swap and final stages run again on the r52 route with
-the flow of commit 79821d6) and its sign-off figures from run r55, the whole
-`signoff run signoff/lajes_fgd.toml` on that database, with the project's
-own checks. The partition's figures come from r34 and its sign-off runs r35
-and r50. CI of commit b4115b5 (`.ci/run` from a clean clone with an empty
-HOME): 7 passed, 0 failed, in 11 minutes.
+decided something. Run r57 is `make signoff` from a clean checkout of
+commit 1ce2157: both levels built from an empty build folder to GDS, both
+sign-off runs and the project's own checks. Run r60 is the Vt-swap stage
+and the stages after it run again on a copy of the r57 build with the flow
+of commit e00016d, and r61 the whole `signoff run signoff/lajes_fgd.toml` on
+it, with the own checks. The partition's figures come from r34, its
+sign-off from r35, r50 and r57, whose clean rebuild gave the same figures.
+CI of commit eed0ffe (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 10 minutes.
 
 Both levels are **signed off**:
 
-* the partition `fgd_framer`: `signoff run signoff/fgd_framer.toml` gives
-  SIGNOFF PASS on the routed database of run r34 (runs r35 and r50). Its
-  timing views were written again in r52 (the setup checks taken at a
-  100 ps input slew, and that slew written as each data input's
-  `max_transition`); its database, LEF and netlist are unchanged;
-* the top `lajes_fgd`: `signoff run signoff/lajes_fgd.toml` gives SIGNOFF
-  PASS on the database of run r54 (run r55, 29 checks passed, 1 h 52 min):
-  setup +12.4 ps at SS, hold +5.7 ps at FF (the worst of both modes and
-  three corners), drc 0 markers, lvs, electrical (no pin over a limit),
-  clocks (port-register spread 12.9 ps at SS, 16.4 ps at TT and 18.1 ps at
-  FF; clock-pin slew 49.8 ps at TT), power 228.5 mW, ir 1.71% on VDD and
-  1.38% on VSS, bench, coverage, mutants, gatesim, equiv and the rest.
+* the partition `fgd_framer`: SIGNOFF PASS, 26 checks (r35, r50, and the
+  clean rebuild r57): setup +106.7 ps, hold +0.3 ps, 18,357 placed cells;
+* the top `lajes_fgd`: SIGNOFF PASS, 29 checks, on the database of r60
+  (run r61, 1 h 50 min): setup +17.3 ps at SS, hold +5.6 ps at FF (the
+  worst of both modes and three corners), drc 0 violations, lvs,
+  electrical (no pin over a limit), clocks (port-register spread 13.7 ps
+  at SS, 15.9 ps at TT and 17.6 ps at FF; clock-pin slew 49.8 ps at TT),
+  power 228.7 mW, ir 1.71% on VDD and 1.38% on VSS, bench, coverage,
+  mutants, gatesim, equiv and the rest.
 
-The post-route repair (`eco.tcl`) now asks 20 ps more hold on the ingress
-ports: in r52 the reroute after it had left one ingress port 2.4 ps short
-in shift mode at FF (run r53). That took 1,334 more hold buffers (2,155
-new or resized cells in the repair).
+`make signoff` from a clean checkout (r57, 1ce2157) ran every step: the
+partition's layout (1 h 27 min) and sign-off (SIGNOFF PASS, 41 min), the
+top's layout (3 h 9 min, from synthesis), the top's sign-off, and the own
+checks beside it. The top's sign-off failed on one item: electrical, one
+partition input (`u_framer7/cfg_frame[4]`) at 102.9 ps against the 100 ps
+that the partition's view allows, after the reroute. The Vt-swap stage now
+also takes the driver of each partition input over 90 ps at SS to its LVT
+twin (e00016d); on the r57 routes that one RVT BUFx5 changes and the pin
+reads 91.2 ps, with no route change (r60). `make signoff` has not been run
+again from a clean checkout of e00016d; its stages before the Vt swap are
+those of r57.
+
+The post-route repair (`eco.tcl`) asks 30 ps more hold of the ingress ports
+and of the scan inputs (1ce2157): flat timing counts the port budgets from
+the mean arrival of every register, partition flops included, which lies
+about 37 ps earlier than the top's at FF. Flat timing now passes setup and
+hold in both modes at SS and FF (r57, r61), where r55 missed hold by 4.9 ps
+at `scan_in[11]`.
 
 Open, in `signoff/pending` with their figures, all from the project's own
 checks:
 
-* flat timing across both levels (`make check-flat-timing`, r55):
-  functional setup +25.7 ps and hold +16.2 ps at SS and +0.3 ps at FF pass,
-  and the ingress hold misses of r53 are closed; shift mode at FF misses
-  hold by 4.9 ps at the first flop of chain 11, from `scan_in[11]` (5
-  endpoints), whose register the tree clocks 62 ps after the flat mean
-  arrival. The flat run counts port budgets from the mean arrival of every
-  register, partition flops included. A trial with the same 20 ps margin
-  on the scan inputs (r56, not taken) closed it but left functional hold at
-  FF 1.6 ps short on another ingress path;
 * core_clk skew across top and partitions, from the earliest early to the
-  latest late arrival: 173.8 ps at SS and 115.9 ps at FF against 100 ps
-  (the flow's figure on mean arrivals is 67.8 ps at SS); insertion 586.0 ps
-  at most, within 595 ps;
-* the placed total, 188,028 against about 170,000 (FIFO_DEPTH 8 would give
-  about 171,700, and needs the partition signed off again);
-* `make signoff` has not been run from a clean checkout (its steps were run
-  one by one on the existing build in r55).
+  latest late arrival: 173.6 ps at SS and 115.6 ps at FF against 100 ps
+  (r61); with every derate at 1.0 the same sinks span 124.2 ps and 86.2 ps
+  (r59, on r54). The flow's figure on mean arrivals, with each partition at
+  its view's latency, is 67.6 ps at SS. Insertion is 585.7 ps at most,
+  within 595 ps. This is the only failing item of flat timing;
+* the placed total, 188,796 against about 170,000. The partition at
+  FIFO_DEPTH 8 routes to 15,659 cells (about 166,400 in all), but the top
+  testbench's scan test fails at depths 8 and 10 (r58), so FIFO_DEPTH stays
+  at 12;
+* `make signoff` from a clean checkout of e00016d, the commit with the slew
+  swap, has not been run (about 5 hours).
 
-The SLVT share (0%), scan shift through all 16 chains (35,288 flops), the
-top's floorplan check and the four-state check pass on r54 (r55); the hand-off
-views were rebuilt from r34 and r54.
+SLVT share (0%), scan shift through all 16 chains (35,288 flops), the top's
+floorplan check and the four-state check pass on r60 (r61); the hand-off
+views were rebuilt from r57's partition and r60.
 
 The RTL is frozen at commit e777f65. Sustained throughput at n = 8 and n = 5
 and the stop and restart of one instance mid-traffic with the others
@@ -86,16 +95,16 @@ changes need a reason from a report, a review or a failing test.
 |---|---|
 | Interface and design specifications, review table, reference model | Closed: every review finding has its fix and its test or run |
 | RTL of both levels, full size (FIFO_DEPTH 12) | Frozen at e777f65 |
-| Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass (r55) |
-| Coverage and mutants, both levels | Pass (r35, r50, r55); in CI |
-| Partition `fgd_framer`, RTL to GDS | Signed off (r35, again in r50): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33%; views written again in r52 |
-| Top `lajes_fgd`, clock tree | Built (r52): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; each regional gate where the tree builder puts it, its enable flop beside it; 477.0 to 544.8 ps at SS (67.8 ps) and 277.6 to 333.2 ps at FF (55.7 ps) after the post-route repair (r54); sign-off clocks passes (r55); flat skew open |
-| Top routing and GDS | Done (r54): the post-route repair's reroute ended with no router violations (7 passes, 1 h 33 min on 12 threads), GDS merged with the partitions'; drc 0 markers and LVS pass (r55) |
-| Top sign-off | **Signed off**: SIGNOFF PASS on the r54 database (whole run r55, 29 checks passed): setup +12.4 ps at SS, hold +5.7 ps at FF, drc, lvs, electrical, clocks, power, ir, bench, coverage, mutants, gatesim, equiv pass |
-| Own scripts (`make signoff`) | Last run end to end by `make signoff` on the r48 build (r50; not from a clean checkout). On r54 (r55, run step by step): SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass; flat timing fails on shift-mode hold at FF (-4.9 ps, scan_in[11]) and on core_clk skew; the partition's clock check was not run again (partition unchanged since r34) |
-| Hand-off views (`make handoff`) | Built from r34 (with the partition views of r52) and r54, with a manifest (r55); both levels signed off |
-| Size against about 170,000 placed cells | Open: 188,028 (r54, sign-off placement item in r55), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 would give about 171,700 and needs the partition signed off again |
-| Post-route closure | `eco.tcl` repairs on the extracted routes, with 20 ps more hold asked of the ingress ports, and routes every net again from its guides (r48, r52, r54); `vt_swap.tcl` then closes setup by RVT-to-LVT swaps in place (r52, r54) |
+| Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass (r57, r61) |
+| Coverage and mutants, both levels | Pass (r35, r50, r57, r61); in CI |
+| Partition `fgd_framer`, RTL to GDS | Signed off (r35, again in r50 and in the clean rebuild r57, with the same figures): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33% |
+| Top `lajes_fgd`, clock tree | Built (r52): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; each regional gate where the tree builder puts it, its enable flop beside it; 477.0 to 544.8 ps at SS (67.8 ps) and 277.6 to 333.2 ps at FF (55.7 ps) after the post-route repair of r54, 476.9 to 544.5 ps (67.6 ps) and 277.5 to 333.0 ps (55.5 ps) in r57; sign-off clocks passes (r57, r61); flat skew open |
+| Top routing and GDS | Done (r57, from synthesis in a clean checkout): the post-route repair's reroute ended with no router violations (5 passes, 1 h 15 min on 12 threads), GDS merged with the partitions'; drc 0 violations and LVS pass (r57, r61) |
+| Top sign-off | **Signed off**: SIGNOFF PASS on the r60 database (whole run r61, 29 checks passed): setup +17.3 ps at SS, hold +5.6 ps at FF, drc, lvs, electrical, clocks, power, ir, bench, coverage, mutants, gatesim, equiv pass; the clean rebuild before the slew swap (r57) failed only electrical |
+| `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (the top's sign-off on one partition input's slew, since closed in r60, and flat timing on core_clk skew). On r60 (r61, run by make step by step): flat timing passes setup and hold in both modes at SS and FF and fails on core_clk skew; SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
+| Hand-off views (`make handoff`) | Built from r57's partition and from r60, with a manifest (r61) |
+| Size against about 170,000 placed cells | Open: 188,796 (r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58) |
+| Post-route closure | `eco.tcl` repairs on the extracted routes, with 30 ps more hold asked of the ingress ports and scan inputs, and routes every net again from its guides (r48, r52, r54, r57); `vt_swap.tcl` then closes setup and the slew at partition inputs by RVT-to-LVT swaps in place (r52, r54, r60) |
 
 ## Targets and measured figures
 
@@ -105,25 +114,25 @@ typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top setup +12.4 ps at SS, signed off (r55, after the Vt swap); flat +25.7 ps at SS (r55) | r35, r55 |
-| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +196.3 ps in the flow); top +408.9 ps after extraction; flat +196.3 ps | r34, r54, r55 |
-| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top +5.7 ps at FF in both modes, signed off (r55); flat func +16.2 ps at SS and +0.3 ps at FF, shift -4.9 ps at FF at the first flop of chain 11 (r55, open) | r35, r55 |
-| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off items sdc and slack pass, r55); the ingress ports are no longer among the worst hold endpoints | r55 |
-| Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r55 |
-| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flow, mean arrival a sink: 477.0 to 544.8 ps at SS (67.8 ps), 277.6 to 333.2 ps at FF (55.7 ps) (r54). Flat, earliest early to latest late arrival: 173.8 ps at SS and 115.9 ps at FF (both fail), insertion 586.0 ps at most | r54, r55 |
-| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps) alone; flat at most 169.2 ps and 39.7 ps a partition at SS | check-skew-fgd_framer on r34, r55 (flat timing) |
-| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top port skew 12.9 ps at SS, 16.4 at TT, 18.1 at FF (39.8 ps at SS in r50, when the status registers sat behind a clock-slew repeater) | r34, r35, r55 |
+| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top setup +17.3 ps at SS after the Vt swap (r61); flat +30.5 ps at SS | r35, r61 |
+| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +196.3 ps in the flow); top +408.9 ps after extraction; flat +196.3 ps | r34, r57, r61 |
+| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top +5.6 ps at FF in both modes (r61); flat +14.2 ps at SS and +0.3 ps at FF in both modes (r61; -4.9 ps at `scan_in[11]` in r55) | r35, r61 |
+| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off items sdc and slack pass, r61); the ingress ports are not among the worst hold endpoints, flat or in sign-off | r61 |
+| Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r61 |
+| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flow, mean arrival a sink: 476.9 to 544.5 ps at SS (67.6 ps), 277.5 to 333.0 ps at FF (55.5 ps) (r57). Flat, earliest early to latest late arrival: 173.6 ps at SS and 115.6 ps at FF (both fail; 124.2 and 86.2 ps with every derate at 1.0, r59), insertion 585.7 ps at most | r57, r59, r61 |
+| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps) alone; flat at most 169.2 ps and 39.7 ps a partition at SS | check-skew-fgd_framer on r34, r61 (flat timing) |
+| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top port skew 13.7 ps at SS, 15.9 at TT, 17.6 at FF (39.8 ps at SS in r50, when the status registers sat behind a clock-slew repeater) | r34, r35, r61 |
 | Starting utilization, partition | 58% | 57.6% (scan flop areas); 69.5% after routing | check-floorplan, r35 |
 | Channels | 12 um or narrower | 6.21 um | check-floorplan-lajes_fgd on the r36 placement |
-| SLVT share | 32% of cells or fewer | 0% at both levels (the flow uses LVT and RVT only; the Vt swap uses LVT) | check-slvt, r55 |
-| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top 1.71% on VDD and 1.38% on VSS with the bump feed points (5.35% on the r40 grid) | r35, r55 |
+| SLVT share | 32% of cells or fewer | 0% at both levels (the flow uses LVT and RVT only; the Vt swap uses LVT) | check-slvt, r61 |
+| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top 1.71% on VDD and 1.38% on VSS with the bump feed points (5.35% on the r40 grid) | r35, r61 |
 | Layers | Partition M1 to M6, top M1 to M7, M8 and M9 power | Held by the flow settings and pins | check-floorplan |
-| Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | partition sign-off bench (top RTL), r35; top sign-off goals, r55 |
-| Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r35, r55 |
-| Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, r55 |
-| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, r55 |
-| Placed cells | about 170,000 | 188,028 (8 x 18,357 routed partitions, 41,172 routed top); open | r34, r55 |
-| Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan, r55 |
+| Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | partition sign-off bench (top RTL), r35; top sign-off goals, r61 |
+| Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r35, r61 |
+| Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, r61 |
+| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, r61 |
+| Placed cells | about 170,000 | 188,796 (8 x 18,357 routed partitions, 41,940 routed top); open | r34, r57 |
+| Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan, r61 |
 
 ## Documents
 
