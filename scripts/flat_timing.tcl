@@ -375,6 +375,7 @@ foreach pin [get_pins -quiet [dict keys $sram_pins]] {
 
 set unclocked_sinks 0
 set sinks {}
+set sink_objects {}
 foreach pin $sink_pins {
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} {
@@ -405,23 +406,65 @@ foreach pin $sink_pins {
     }
     foreach clock $clocks {
         lappend sinks [list [get_name $clock] $branch $part $early $late $name]
+        lappend sink_objects $pin
     }
 }
 puts ""
 puts "flat_timing: [llength $sinks] clock sinks, $unclocked_sinks without a clock"
 
-# Skew is the late maximum less the early minimum, as report_clock_latency
-# gives it, so OCV between branches counts.
-proc sink_figures {rows} {
-    set earlies {}
-    set lates {}
-    foreach row $rows {
-        lappend earlies [lindex $row 3]
-        lappend lates   [lindex $row 4]
+# Skew is the spread of arrivals in one analysis, early or late, taken
+# without the OCV derates, because the timing budget counts OCV and derate
+# apart from skew (specification, section 8.1). The two analyses differ even
+# without derates, since the kit gives each input pin a capacitance range,
+# and the larger spread is judged. The derated late maximum less the early
+# minimum is listed beside it as the OCV spread.
+unset_timing_derate
+report_wns > /dev/null
+set index 0
+foreach pin $sink_objects {
+    set nominal_early [pin_latency $pin min]
+    set nominal_late  [pin_latency $pin max]
+    if {$nominal_early eq "" || $nominal_late eq ""} {
+        run_failure "no arrival without derates at [get_full_name $pin]"
+        set nominal_early [lindex $sinks $index 3]
+        set nominal_late  [lindex $sinks $index 4]
     }
-    set early_min [tcl::mathfunc::min {*}$earlies]
-    set late_max  [tcl::mathfunc::max {*}$lates]
-    return [list [llength $rows] $early_min $late_max [expr {$late_max - $early_min}]]
+    lset sinks $index [linsert [lindex $sinks $index] 5 $nominal_early $nominal_late]
+    incr index
+}
+
+set stream [open $build_dir/clock_sinks.txt w]
+puts $stream [format "# %-8s %-6s %-10s %8s %8s %8s %8s  %s" clock branch part early late \
+    early_nom late_nom sink]
+foreach row $sinks {
+    lassign $row clock branch part early late nominal_early nominal_late name
+    puts $stream [format "%-10s %-6s %-10s %8.1f %8.1f %8.1f %8.1f  %s" $clock $branch $part \
+        $early $late $nominal_early $nominal_late $name]
+}
+close $stream
+
+proc spread {values} {
+    return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# count, early minimum, late maximum, skew, OCV spread, early and late skew
+proc sink_figures {rows} {
+    foreach column {earlies lates nominal_earlies nominal_lates} {
+        set $column {}
+    }
+    foreach row $rows {
+        lassign $row clock branch part early late nominal_early nominal_late
+        lappend earlies         $early
+        lappend lates           $late
+        lappend nominal_earlies $nominal_early
+        lappend nominal_lates   $nominal_late
+    }
+    set early_min  [tcl::mathfunc::min {*}$earlies]
+    set late_max   [tcl::mathfunc::max {*}$lates]
+    set early_skew [spread $nominal_earlies]
+    set late_skew  [spread $nominal_lates]
+    return [list [llength $rows] $early_min $late_max [expr {max($early_skew, $late_skew)}] \
+        [expr {$late_max - $early_min}] $early_skew $late_skew]
 }
 
 proc select_sinks {rows clock {field ""} {value ""}} {
@@ -435,7 +478,8 @@ proc select_sinks {rows clock {field ""} {value ""}} {
 }
 
 puts ""
-puts [format "%-10s %-18s %7s %10s %10s %10s" clock group sinks early_min late_max skew]
+puts [format "%-10s %-18s %7s %10s %10s %10s %10s %10s %10s" clock group sinks early_min late_max \
+    ocv_spread early_skew late_skew skew]
 set core_rows [select_sinks $sinks core_clk]
 if {![llength $core_rows]} {
     run_failure "core_clk reaches no sink"
@@ -462,8 +506,9 @@ if {![llength $core_rows]} {
             continue
         }
         set figures [sink_figures $rows]
-        lassign $figures count early_min late_max skew
-        puts [format "%-10s %-18s %7d %10.1f %10.1f %10.1f" core_clk $label $count $early_min $late_max $skew]
+        lassign $figures count early_min late_max skew ocv_spread early_skew late_skew
+        puts [format "%-10s %-18s %7d %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" core_clk $label $count \
+            $early_min $late_max $ocv_spread $early_skew $late_skew $skew]
         dict set core_figures $label $figures
     }
 }
@@ -482,8 +527,9 @@ foreach index {0 1 2 3 4 5 6 7} {
         }
     }
     set figures [sink_figures $rows]
-    lassign $figures count early_min late_max skew
-    puts [format "%-10s %-18s %7d %10.1f %10.1f %10.1f" tx_clk$index u_framer$index $count $early_min $late_max $skew]
+    lassign $figures count early_min late_max skew ocv_spread early_skew late_skew
+    puts [format "%-10s %-18s %7d %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" tx_clk$index u_framer$index $count \
+        $early_min $late_max $ocv_spread $early_skew $late_skew $skew]
     dict set tx_figures $index [list $figures [llength $outside]]
 }
 

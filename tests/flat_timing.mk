@@ -89,7 +89,8 @@ endef
 # The partition SPEF is left out (an empty file stands in its place), so the
 # partition nets go unannotated and the run must fail on that count. Then a
 # functional run with scan_en held at 1 must fail on its count of scan flops
-# with SE held at 1.
+# with SE held at 1, and one against a core_clk skew limit of 40 ps on its
+# skew.
 check-flat-timing-selftest: $(FLAT_DEPS)
 	@mkdir -p $(FLAT_BUILD)/selftest
 	@: > $(FLAT_BUILD)/selftest/empty.spef
@@ -108,6 +109,13 @@ check-flat-timing-selftest: $(FLAT_DEPS)
 	    if ! grep -qE "^FAIL  func: scan flops with SE held at 1" $$log; then \
 	        echo "SELFTEST FAIL: scan flops with SE held at 1 in functional mode not reported"; exit 1; fi; \
 	    echo "SELFTEST PASS: a functional run with scan_en held at 1 is rejected"
+	@( $(call flat_session,func,FF,$(FLAT_BUILD)/selftest/func_skew,0,CORE_SKEW_LIMIT_PS=40) ); \
+	    status=$$?; \
+	    log=$(FLAT_BUILD)/selftest/func_skew/flat_timing.log; \
+	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: a run against a 40 ps skew limit passed"; exit 1; fi; \
+	    if ! grep -qE "^FAIL  core_clk skew, top and partitions .*limit <= 40\.0 ps" $$log; then \
+	        echo "SELFTEST FAIL: no core_clk skew miss reported against 40 ps"; exit 1; fi; \
+	    echo "SELFTEST PASS: a core_clk skew over a 40 ps limit is rejected"
 
 # ----------------------------------------------------------------------------
 # SLVT share
