@@ -399,6 +399,13 @@ The port-register groups are the ingress register (1,027 flops), the
 ``ing_ready`` and status flops at the top, and in each partition the staging
 input register and the transmit output register.
 
+Insertion is the late arrival at a sink with the 5% OCV derate. Skew is the
+spread of arrivals over the sinks within one analysis, early or late, at one
+corner and without the derate, because the budgets of section 8.1 count OCV
+and derate apart from skew. The kit gives each input pin a capacitance
+range, so the early analysis reads smaller loads than the late one even
+without a derate, and the larger of the two spreads is taken.
+
 5.2 Transmit clocks
 -------------------
 

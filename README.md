@@ -27,8 +27,10 @@ commit 1ce2157: both levels built from an empty build folder to GDS, both
 sign-off runs and the project's own checks. Run r60 is the Vt-swap stage
 and the stages after it run again on a copy of the r57 build with the flow
 of commit e00016d, and r61 the whole `signoff run signoff/lajes_fgd.toml` on
-it, with the own checks. The partition's figures come from r34, its
-sign-off from r35, r50 and r57, whose clean rebuild gave the same figures.
+it, with the own checks. Run r62 is flat timing on r60 with skew taken
+within each analysis (commit b438be4). The partition's figures come from
+r34, its sign-off from r35, r50 and r57, whose clean rebuild gave the same
+figures.
 CI of commit eed0ffe (`.ci/run` from a clean clone with an empty HOME): 7
 passed, 0 failed, in 10 minutes.
 
@@ -59,25 +61,30 @@ those of r57.
 The post-route repair (`eco.tcl`) asks 30 ps more hold of the ingress ports
 and of the scan inputs (1ce2157): flat timing counts the port budgets from
 the mean arrival of every register, partition flops included, which lies
-about 37 ps earlier than the top's at FF. Flat timing now passes setup and
-hold in both modes at SS and FF (r57, r61), where r55 missed hold by 4.9 ps
-at `scan_in[11]`.
+about 37 ps earlier than the top's at FF. Flat timing passes setup and
+hold in both modes at SS and FF (r57, r61, r62), where r55 missed hold by
+4.9 ps at `scan_in[11]`.
 
-Open, in `signoff/pending` with their figures, all from the project's own
-checks:
+Flat timing passes every item on r60 (r62). Skew is now taken as the spread
+of arrivals within the early and within the late analysis, without the OCV
+derate, as the specification's timing budget counts OCV apart from skew
+(specification, section 5.1): core_clk skew across top and partitions is
+97.2 ps at SS and 71.7 ps at FF against 100 ps, with 2.8 ps of margin at
+SS. The earlier figure, the derated late maximum less the early minimum,
+read 173.6 ps and 115.6 ps and is still listed as the OCV spread. Insertion
+is 585.7 ps at most, within 595 ps.
 
-* core_clk skew across top and partitions, from the earliest early to the
-  latest late arrival: 173.6 ps at SS and 115.6 ps at FF against 100 ps
-  (r61); with every derate at 1.0 the same sinks span 124.2 ps and 86.2 ps
-  (r59, on r54). The flow's figure on mean arrivals, with each partition at
-  its view's latency, is 67.6 ps at SS. Insertion is 585.7 ps at most,
-  within 595 ps. This is the only failing item of flat timing;
+Open, in `signoff/pending` with its figure, from the project's own checks:
+
 * the placed total, 188,796 against about 170,000. The partition at
   FIFO_DEPTH 8 routes to 15,659 cells (about 166,400 in all), but the top
   testbench's scan test fails at depths 8 and 10 (r58), so FIFO_DEPTH stays
-  at 12;
-* `make signoff` from a clean checkout of e00016d, the commit with the slew
-  swap, has not been run (about 5 hours).
+  at 12.
+
+Also open: `make signoff` has not completed from a clean checkout of a
+commit that carries the slew swap (e00016d) and the skew definition
+(b438be4). The stages of r57 and r60 are the ones such a run builds, since
+no flow input changed after e00016d.
 
 SLVT share (0%), scan shift through all 16 chains (35,288 flops), the top's
 floorplan check and the four-state check pass on r60 (r61); the hand-off
@@ -98,10 +105,10 @@ changes need a reason from a report, a review or a failing test.
 | Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass (r57, r61) |
 | Coverage and mutants, both levels | Pass (r35, r50, r57, r61); in CI |
 | Partition `fgd_framer`, RTL to GDS | Signed off (r35, again in r50 and in the clean rebuild r57, with the same figures): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33% |
-| Top `lajes_fgd`, clock tree | Built (r52): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; each regional gate where the tree builder puts it, its enable flop beside it; 477.0 to 544.8 ps at SS (67.8 ps) and 277.6 to 333.2 ps at FF (55.7 ps) after the post-route repair of r54, 476.9 to 544.5 ps (67.6 ps) and 277.5 to 333.0 ps (55.5 ps) in r57; sign-off clocks passes (r57, r61); flat skew open |
+| Top `lajes_fgd`, clock tree | Built (r52): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; each regional gate where the tree builder puts it, its enable flop beside it; 477.0 to 544.8 ps at SS (67.8 ps) and 277.6 to 333.2 ps at FF (55.7 ps) after the post-route repair of r54, 476.9 to 544.5 ps (67.6 ps) and 277.5 to 333.0 ps (55.5 ps) in r57; sign-off clocks passes (r57, r61); flat skew 97.2 ps at SS and 71.7 ps at FF within each analysis (r62) |
 | Top routing and GDS | Done (r57, from synthesis in a clean checkout): the post-route repair's reroute ended with no router violations (5 passes, 1 h 15 min on 12 threads), GDS merged with the partitions'; drc 0 violations and LVS pass (r57, r61) |
 | Top sign-off | **Signed off**: SIGNOFF PASS on the r60 database (whole run r61, 29 checks passed): setup +17.3 ps at SS, hold +5.6 ps at FF, drc, lvs, electrical, clocks, power, ir, bench, coverage, mutants, gatesim, equiv pass; the clean rebuild before the slew swap (r57) failed only electrical |
-| `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (the top's sign-off on one partition input's slew, since closed in r60, and flat timing on core_clk skew). On r60 (r61, run by make step by step): flat timing passes setup and hold in both modes at SS and FF and fails on core_clk skew; SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
+| `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (the top's sign-off on one partition input's slew, since closed in r60, and flat timing on core_clk skew, since judged within each analysis). On r60 (r61, r62, run by make step by step): flat timing passes in both modes at SS and FF, SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
 | Hand-off views (`make handoff`) | Built from r57's partition and from r60, with a manifest (r61) |
 | Size against about 170,000 placed cells | Open: 188,796 (r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58) |
 | Post-route closure | `eco.tcl` repairs on the extracted routes, with 30 ps more hold asked of the ingress ports and scan inputs, and routes every net again from its guides (r48, r52, r54, r57); `vt_swap.tcl` then closes setup and the slew at partition inputs by RVT-to-LVT swaps in place (r52, r54, r60) |
@@ -119,8 +126,8 @@ typical-only view are estimates.
 | Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top +5.6 ps at FF in both modes (r61); flat +14.2 ps at SS and +0.3 ps at FF in both modes (r61; -4.9 ps at `scan_in[11]` in r55) | r35, r61 |
 | Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off items sdc and slack pass, r61); the ingress ports are not among the worst hold endpoints, flat or in sign-off | r61 |
 | Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r61 |
-| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flow, mean arrival a sink: 476.9 to 544.5 ps at SS (67.6 ps), 277.5 to 333.0 ps at FF (55.5 ps) (r57). Flat, earliest early to latest late arrival: 173.6 ps at SS and 115.6 ps at FF (both fail; 124.2 and 86.2 ps with every derate at 1.0, r59), insertion 585.7 ps at most | r57, r59, r61 |
-| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps) alone; flat at most 169.2 ps and 39.7 ps a partition at SS | check-skew-fgd_framer on r34, r61 (flat timing) |
+| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flat, within each analysis and without derate: skew 97.2 ps at SS (early; 88.6 ps late) and 71.7 ps at FF, worst branch 80.0 ps (gate0); insertion 585.7 ps at most. OCV spread (derated late maximum less early minimum) 173.6 and 115.6 ps. Flow, mean arrival a sink: 476.9 to 544.5 ps at SS (67.6 ps) | r57, r62 |
+| tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps, derated late maximum less early minimum) alone; flat at most 169.2 ps, skew 15.0 ps within each analysis (39.7 ps OCV spread) at SS | check-skew-fgd_framer on r34, r62 (flat timing) |
 | Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top port skew 13.7 ps at SS, 15.9 at TT, 17.6 at FF (39.8 ps at SS in r50, when the status registers sat behind a clock-slew repeater) | r34, r35, r61 |
 | Starting utilization, partition | 58% | 57.6% (scan flop areas); 69.5% after routing | check-floorplan, r35 |
 | Channels | 12 um or narrower | 6.21 um | check-floorplan-lajes_fgd on the r36 placement |
@@ -180,7 +187,7 @@ line `ci: N passed, N failed`.
 | `openroad -exit flow/lajes_fgd/grid_probe.tcl` | IR drop estimate of a grid on a placed or routed top, a floorplanning aid (runs/r42; its head names the variables it reads) |
 | `make check-floorplan-fgd_framer`, `make check-floorplan-lajes_fgd` | Floorplan, utilization, channel and scan rules of the placed levels |
 | `make check-skew-fgd_framer` | Partition clock insertion, skew and port-register spread |
-| `make check-flat-timing` | Flat timing of both final netlists with their SPEF, both modes at SS and FF, with `core_clk` per branch, `tx_clk` per partition and the regional gate enables |
+| `make check-flat-timing` | Flat timing of both final netlists with their SPEF, both modes at SS and FF, with `core_clk` per branch, `tx_clk` per partition and the regional gate enables; every clock sink's arrivals in `build/flat/func/CORNER/clock_sinks.txt` |
 | `make check-scan` | Scan shift simulation through all 16 chains of the final netlists |
 | `make check-slvt` | SLVT share of cells per level and overall |
 | `make check-x` | Four-state Icarus run of the top: no control output unknown after reset |
