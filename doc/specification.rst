@@ -1040,8 +1040,9 @@ power grid, static IR drop, DRC and LVS, and the goals above.
 -------------------
 
 The project's own scripts measure what the command does not. They are listed
-below with the make target that runs each. Those marked planned do not exist
-yet.
+below with the make target that runs each. Every check has a self-test
+target that feeds it a bad input and passes only when the check fails, and
+``make signoff`` runs them all once both levels are built.
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -1071,25 +1072,26 @@ yet.
      - ``fgd_framer-early``, ``lajes_fgd-early-synth``
    * - Port-register groups
      - 25 ps from the level's mean
-     - ``check-skew-fgd_framer`` (partition); the top's groups are planned
+     - ``check-skew-fgd_framer`` (partition); the top's groups by the
+       sign-off command's ``port_skew_ns``
    * - ``core_clk`` insertion and skew, per sink and per regional branch
-     - 595 ps and 100 ps
-     - planned
+     - 595 ps and 100 ps, as defined in section 5.1
+     - ``check-flat-timing`` (functional mode, SS and FF)
    * - ``tx_clk`` insertion and skew, per partition
      - 350 ps and 80 ps
-     - planned
+     - ``check-skew-fgd_framer``, ``check-flat-timing``
    * - Scan shift simulation through every chain
      - Every chain shifts a pattern through, at both levels
-     - planned
+     - ``check-scan``
    * - Four-state simulation (Icarus) after reset
      - No control output unknown
-     - planned
+     - ``check-x``
    * - Flat timing across both levels, both modes, SS and FF
-     - No negative slack
-     - planned
+     - No negative slack, and every regional gate enable met
+     - ``check-flat-timing``
    * - SLVT share
      - 32% of cells or fewer. Synthesis uses LVT and RVT cells only
-     - planned
+     - ``check-slvt``
 
 ``make ci`` runs the function checks of both levels, the model tests,
 ``test-fifo``, the flow checks, floorplan checks and early sign-off of the
@@ -1103,5 +1105,5 @@ planned cell counts and areas of sections 7.1 and 9.1, the top outline and
 every top figure that rests on the provisional partition view, the insertion
 delays of section 5, the component delays and slacks of section 8, the power
 and currents of section 7.7 and every figure that rests on the SRAM's
-typical-only view. The measured figures of section 9.2 rest on placement and,
-for the partition, on its clock tree, and none of them is routed yet.
+typical-only view. The measured figures of section 9.2 come from the routed
+runs named beside them.

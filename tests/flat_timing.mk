@@ -86,36 +86,31 @@ define flat_estimate
 	echo "flat estimate: $(2) from $(1)"
 endef
 
+# $(call flat_selftest,CORNER,NAME,OVERRIDES,PATTERN,CASE), a functional run
+# on a bad input that must fail with a line matching PATTERN
+define flat_selftest
+	( $(call flat_session,func,$(1),$(FLAT_BUILD)/selftest/$(2),0,$(3)) ); \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: $(5) passed"; exit 1; fi; \
+	    if ! grep -qE "$(4)" $(FLAT_BUILD)/selftest/$(2)/flat_timing.log; then \
+	        echo "SELFTEST FAIL: $(5) failed without its own line"; exit 1; fi; \
+	    echo "SELFTEST PASS: $(5) is rejected"
+endef
+
 # The partition SPEF is left out (an empty file stands in its place), so the
 # partition nets go unannotated and the run must fail on that count. Then a
 # functional run with scan_en held at 1 must fail on its count of scan flops
 # with SE held at 1, and one against a core_clk skew limit of 40 ps on its
 # skew.
+selftest_skew_line := ^FAIL  core_clk skew, top and partitions .*limit <= 40\.0 ps
+
 check-flat-timing-selftest: $(FLAT_DEPS)
 	@mkdir -p $(FLAT_BUILD)/selftest
 	@: > $(FLAT_BUILD)/selftest/empty.spef
-	@( $(call flat_session,func,SS,$(FLAT_BUILD)/selftest/func,0,FLAT_PARTITION_SPEF=$(FLAT_BUILD)/selftest/empty.spef) ); \
-	    status=$$?; \
-	    log=$(FLAT_BUILD)/selftest/func/flat_timing.log; \
-	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: a run without the partition SPEF passed"; exit 1; fi; \
-	    if ! grep -qE "^FAIL  (unannotated drivers|parasitics: )" $$log; then \
-	        echo "SELFTEST FAIL: no missing parasitics reported"; exit 1; fi; \
-	    echo "SELFTEST PASS: a run without the partition SPEF is rejected"
 	@echo "set_case_analysis 1 [get_ports scan_en]" > $(FLAT_BUILD)/selftest/scan_en_held.sdc
-	@( $(call flat_session,func,FF,$(FLAT_BUILD)/selftest/func_se,0,FLAT_EXTRA_SDC=$(FLAT_BUILD)/selftest/scan_en_held.sdc) ); \
-	    status=$$?; \
-	    log=$(FLAT_BUILD)/selftest/func_se/flat_timing.log; \
-	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: a functional run with scan_en held at 1 passed"; exit 1; fi; \
-	    if ! grep -qE "^FAIL  func: scan flops with SE held at 1" $$log; then \
-	        echo "SELFTEST FAIL: scan flops with SE held at 1 in functional mode not reported"; exit 1; fi; \
-	    echo "SELFTEST PASS: a functional run with scan_en held at 1 is rejected"
-	@( $(call flat_session,func,FF,$(FLAT_BUILD)/selftest/func_skew,0,CORE_SKEW_LIMIT_PS=40) ); \
-	    status=$$?; \
-	    log=$(FLAT_BUILD)/selftest/func_skew/flat_timing.log; \
-	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: a run against a 40 ps skew limit passed"; exit 1; fi; \
-	    if ! grep -qE "^FAIL  core_clk skew, top and partitions .*limit <= 40\.0 ps" $$log; then \
-	        echo "SELFTEST FAIL: no core_clk skew miss reported against 40 ps"; exit 1; fi; \
-	    echo "SELFTEST PASS: a core_clk skew over a 40 ps limit is rejected"
+	@$(call flat_selftest,SS,func,FLAT_PARTITION_SPEF=$(FLAT_BUILD)/selftest/empty.spef,^FAIL  (unannotated drivers|parasitics: ),a run without the partition SPEF)
+	@$(call flat_selftest,FF,func_se,FLAT_EXTRA_SDC=$(FLAT_BUILD)/selftest/scan_en_held.sdc,^FAIL  func: scan flops with SE held at 1,a functional run with scan_en held at 1)
+	@$(call flat_selftest,FF,func_skew,CORE_SKEW_LIMIT_PS=40,$(selftest_skew_line),a run against a 40 ps core_clk skew limit)
 
 # ----------------------------------------------------------------------------
 # SLVT share

@@ -54,9 +54,7 @@ partition input (`u_framer7/cfg_frame[4]`) at 102.9 ps against the 100 ps
 that the partition's view allows, after the reroute. The Vt-swap stage now
 also takes the driver of each partition input over 90 ps at SS to its LVT
 twin (e00016d); on the r57 routes that one RVT BUFx5 changes and the pin
-reads 91.2 ps, with no route change (r60). `make signoff` has not been run
-again from a clean checkout of e00016d; its stages before the Vt swap are
-those of r57.
+reads 91.2 ps, with no route change (r60).
 
 The post-route repair (`eco.tcl`) asks 30 ps more hold of the ingress ports
 and of the scan inputs (1ce2157): flat timing counts the port budgets from
@@ -72,7 +70,10 @@ derate, as the specification's timing budget counts OCV apart from skew
 97.2 ps at SS and 71.7 ps at FF against 100 ps, with 2.8 ps of margin at
 SS. The earlier figure, the derated late maximum less the early minimum,
 read 173.6 ps and 115.6 ps and is still listed as the OCV spread. Insertion
-is 585.7 ps at most, within 595 ps.
+is 585.7 ps at most, within 595 ps. A tree balance that counts each
+partition at the midpoint of its view's tree paths instead of the maximum
+gained about 18 ps of skew on placement estimates (r63, a trial of the
+clock tree stage alone, not taken).
 
 Open, in `signoff/pending` with its figure, from the project's own checks:
 
@@ -83,8 +84,8 @@ Open, in `signoff/pending` with its figure, from the project's own checks:
 
 Also open: `make signoff` has not completed from a clean checkout of a
 commit that carries the slew swap (e00016d) and the skew definition
-(b438be4). The stages of r57 and r60 are the ones such a run builds, since
-no flow input changed after e00016d.
+(b438be4). No flow input changed after e00016d, so such a run should build
+the stages of r57 and then those of r60, with their figures.
 
 SLVT share (0%), scan shift through all 16 chains (35,288 flops), the top's
 floorplan check and the four-state check pass on r60 (r61); the hand-off
