@@ -939,6 +939,13 @@ underflows, where the test requires row 0 (34 words) to leave exact. Depth
 12 sends 37. FIFO_DEPTH therefore stays at 12, and the excess over 170,000
 is open. Nothing is padded and no function is cut.
 
+The hold repair inserts ``BUFx2`` cells, because the flow's dont-use list
+keeps every weak cell out, the kit's hold buffers included. Allowed to use
+``HB4xp67``, which gives about three times the delay at FF, the partition's
+repair needs 911 fewer cells by the global route (run r64, stages up to the
+global route only). Across both levels that would give about 178,500 placed
+cells (estimate).
+
 10. Verification and sign-off
 =============================
 

@@ -1,0 +1,85 @@
+.. ===========================================================================
+.. r64_fgd_framer_hold_buffers.rst : hold repair with the kit's hold buffers
+.. ===========================================================================
+
+======================================================================
+Run r64: fgd_framer Hold Repair with HB4xp67 (trial, cts to groute)
+======================================================================
+
+1. Cause
+========
+
+The placed total is 188,796 against about 170,000 (runs r57, r60), and
+hold buffers make most of the excess. The hold repair inserts
+``BUFx2_ASAP7_75t_R`` only: the flow's dont-use list (``*xp*_ASAP7*``)
+keeps out every weak cell, the kit's hold buffers ``HB1xp67`` to
+``HB4xp67`` among them. From the RVT Liberty at FF, at a 10 ps input slew
+and a 1.44 fF load, the delay per cell is:
+
+.. list-table:: Buffer delay at FF
+   :header-rows: 1
+
+   * - Cell
+     - Delay
+     - Area
+   * - ``BUFx2_ASAP7_75t_R``
+     - 14.4 ps
+     - 0.0729 um2
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 42.1 ps
+     - 0.1021 um2
+
+The resizer picks its hold buffer by delay per area, so it would take
+``HB4xp67`` once allowed.
+
+2. Change (branch hold-buffer, commit 4704f28, not on main)
+===========================================================
+
+The partition's ``cts.tcl``, ``groute.tcl`` and ``groute_shift.tcl`` lift
+the dont-use mark from ``HB*xp67`` for each ``repair_timing -hold`` and set
+it again after. The stages from ``cts`` to ``groute_shift`` ran on a copy
+of the r34 partition build (``/var/cache/lajes-hold``, 4 threads, about 5
+minutes). Routing was not run.
+
+3. Figures
+==========
+
+.. list-table:: fgd_framer before and after, from the stage cell reports
+   :header-rows: 1
+
+   * - Figure
+     - r34
+     - Trial
+   * - Cells after cts
+     - 18,144
+     - 17,647
+   * - Cells after groute
+     - 19,164
+     - 18,253
+   * - BUFx2 RVT after groute
+     - 4,645
+     - 419
+   * - HB4xp67 RVT after groute
+     - none
+     - 3,318
+   * - Cell area after groute
+     - 2,790.0 um2
+     - 2,820.0 um2
+   * - core_clk setup, hold after groute's repair
+     - +85.6, +11.3 ps
+     - +68.7, +12.1 ps
+   * - Shift-mode hold after groute_shift
+     - +12.0 ps
+     - +12.9 ps
+
+4. Outcome
+==========
+
+The hold buffers fall from 4,226 to 3,318 at the global route, 911 cells
+fewer in each partition, about 7,300 over eight. Most scan-input hold
+misses need a single buffer of either kind, so the slower cell saves less
+than its delay ratio suggests. Area grows by 1%, and setup loses 17 ps of
+its 86 ps. If the top's 14,026 hold-repair BUFx2 cells fell in the same
+proportion (21%), the total would be about 178,500 (188,796 less 7,300 and
+3,000); that is an estimate, not a routed figure. Taking it needs both levels routed and signed off again, so
+it was not taken in this session.
