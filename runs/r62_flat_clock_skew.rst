@@ -28,9 +28,10 @@ capacitance range, for example on ``BUFx12f_ASAP7_75t_L``::
 
     rise_capacitance_range (1.72308, 2.25525);
 
-OpenSTA takes the low end in the early analysis and the high end in the
-late one, so every sink arrives 11 to 21 ps (FF) and up to 35 ps (SS)
-earlier in the early analysis, derate or not. The late maximum less the
+The early analysis reads the low end of each range and the late one the
+high end, so every sink arrives 11 to 22 ps (FF) and 23 to 43 ps (SS)
+earlier in the early analysis even without a derate (from the
+``clock_sinks.txt`` of this run). The late maximum less the
 early minimum mixes the two analyses at two different sinks.
 
 2. Change (commit b438be4)
