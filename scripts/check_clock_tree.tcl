@@ -10,12 +10,22 @@ source [file join [file dirname [info script]] clock_limits.tcl]
 
 set level         $::env(CHECK_LEVEL)
 set database_file $::env(CHECK_CLOCK_DB)
+set corner        slow
+if {[info exists ::env(CHECK_CLOCK_CORNER)] && $::env(CHECK_CLOCK_CORNER) ne ""} {
+    set corner $::env(CHECK_CLOCK_CORNER)
+}
 
 switch $level {
     fgd_framer {
         set port_groups {
             staging_input   in  {stg_data[*] stg_valid}
             transmit_output out {enc_data[*] enc_valid}
+        }
+    }
+    lajes_fgd {
+        set port_groups {
+            ingress         in  {ing_data[*] ing_valid ing_sof ing_cfg}
+            ready_status    out {ing_ready sts_data[*] sts_valid}
         }
     }
     default {
@@ -36,13 +46,13 @@ source $::env(DESIGN_SETTINGS)
 source [file dirname $::env(DESIGN_SETTINGS)]/corners.tcl
 
 read_db $database_file
-read_flow_corners slow
+read_flow_corners $corner
 read_flow_sdc
 
 # A routed level is read with its extracted parasitics, a placed one with
 # the placement estimate
 if {[info exists ::env(CHECK_CLOCK_SPEF)] && $::env(CHECK_CLOCK_SPEF) ne ""} {
-    read_spef -corner slow $::env(CHECK_CLOCK_SPEF)
+    read_spef -corner $corner $::env(CHECK_CLOCK_SPEF)
 } else {
     set_flow_wire_rc
     set_wire_rc -clock -layers $clock_rc_layers
@@ -90,7 +100,7 @@ foreach pin $sink_pins {
 # Reporting
 # ----------------------------------------------------------------------------
 
-puts "check_clock_tree: $level, $database_file, slow corner, [dict size $sinks] clocks"
+puts "check_clock_tree: $level, $database_file, $corner corner, [dict size $sinks] clocks"
 if {$unclocked} {
     puts "check_clock_tree: $unclocked register clock pins carry no clock in this mode"
 }

@@ -13,19 +13,32 @@ define clock_tree_check
 	    DESIGN_SETTINGS=flow/$(1)/settings.tcl FLOW_COMMON=$(FLOW_COMMON) \
 	    openroad -exit -no_init -threads 4 -log $(3) $(CLOCK_TREE_SCRIPT) > /dev/null 2>&1; \
 	    status=$$?; \
-	    grep -E "^(PASS|FAIL) |^CHECK |^check_clock_tree|^(clock|group) |^(core_clk|tx_clk|staging|transmit)|Error" $(3); \
+	    grep -E "^(PASS|FAIL) |^CHECK |^check_clock_tree|^(clock|group) |^(core_clk|tx_clk|staging|transmit|ingress|ready)|Error" $(3); \
 	    grep -q "^CHECK PASS" $(3) || status=1; \
 	    exit $$status
 endef
 
-.PHONY: check-skew-fgd_framer check-skew-selftest
+# $(call clock_tree_corners,LEVEL,DATABASE,SPEF), SS then FF, failing at the end
+define clock_tree_corners
+	( $(call clock_tree_check,$(1),$(2),$(CLOCK_TREE_BUILD)/$(1).log,CHECK_CLOCK_SPEF=$(3)) ); slow=$$?; \
+	( $(call clock_tree_check,$(1),$(2),$(CLOCK_TREE_BUILD)/$(1)_fast.log,CHECK_CLOCK_SPEF=$(3) CHECK_CLOCK_CORNER=fast) ); fast=$$?; \
+	test $$slow -eq 0 -a $$fast -eq 0
+endef
+
+.PHONY: check-skew-fgd_framer check-skew-lajes_fgd check-skew-selftest check-skew-selftest-top
 
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
 
+# Each level at SS, then at FF
 check-skew-fgd_framer: build/fgd_framer/8_final.odb $(CLOCK_TREE_DEPS)
-	$(call clock_tree_check,fgd_framer,$<,$(CLOCK_TREE_BUILD)/fgd_framer.log,CHECK_CLOCK_SPEF=build/fgd_framer/8_final.spef)
+	@$(call clock_tree_corners,fgd_framer,$<,build/fgd_framer/8_final.spef)
+
+# The partitions stand as their views, so the top's figures are its own
+# registers' and the partition pins'
+check-skew-lajes_fgd: build/lajes_fgd/8_final.odb $(CLOCK_TREE_DEPS)
+	@$(call clock_tree_corners,lajes_fgd,$<,build/lajes_fgd/8_final.spef)
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -39,3 +52,13 @@ check-skew-selftest: build/fgd_framer/6_cts.odb $(CLOCK_TREE_DEPS)
 	    if ! grep -qE "^FAIL  tx_clk skew .*limit <= 5\.0 ps" $(CLOCK_TREE_BUILD)/selftest.log; then \
 	        echo "SELFTEST FAIL: no tx_clk skew miss reported"; exit 1; fi; \
 	    echo "SELFTEST PASS: a 5 ps tx_clk skew limit is rejected"
+
+# A 5 ps port-register limit must fail on the top's ingress group
+check-skew-selftest: check-skew-selftest-top
+check-skew-selftest-top: build/lajes_fgd/6_cts.odb $(CLOCK_TREE_DEPS)
+	@( $(call clock_tree_check,lajes_fgd,$<,$(CLOCK_TREE_BUILD)/selftest_top.log,PORT_SPREAD_LIMIT_PS=5) ); \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: a 5 ps port-register limit passed at the top"; exit 1; fi; \
+	    if ! grep -qE "^FAIL  ingress core_clk spread .*limit <= 5\.0 ps" $(CLOCK_TREE_BUILD)/selftest_top.log; then \
+	        echo "SELFTEST FAIL: no ingress spread miss reported at the top"; exit 1; fi; \
+	    echo "SELFTEST PASS: a 5 ps port-register limit is rejected at the top"
