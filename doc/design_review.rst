@@ -165,8 +165,12 @@ not exist yet is marked planned.
        at FF, and after the post-route repair of r54 (whole sign-off run
        r55, SIGNOFF PASS) 12.9 ps at SS, 16.4 ps at TT and 18.1 ps at FF,
        and on the clean rebuild 13.7 ps, 15.9 ps and 17.6 ps (r57, r61).
-       No flow step holds them there; a clock-slew repair by driver
-       copies, meant to, was withdrawn (r52, section 2)
+       ``make check-skew-lajes_fgd`` on the r60 database (r65, extracted)
+       gives 14.1 ps at SS and 12.4 ps at FF for the 1,027 ingress flops,
+       and 12.5 ps and 17.8 ps for the 28 ready and status flops; the
+       partition's groups read 7.6 and 7.7 ps at SS, 5.5 and 8.5 ps at FF. No flow step holds them there; a
+       clock-slew repair by driver copies, meant to, was withdrawn (r52,
+       section 2)
    * - R11
      - The placed-cell budget of 8 x 19,000 + 18,000 = 170,000 left out SRAM
        input hold buffers, scan shift hold buffers, clock tree and port

@@ -132,7 +132,7 @@ typical-only view are estimates.
 | Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r61 |
 | core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flat, within each analysis and without derate: skew 97.2 ps at SS (early; 88.6 ps late) and 71.7 ps at FF, worst branch 80.0 ps (gate0); insertion 585.7 ps at most. OCV spread (derated late maximum less early minimum) 173.6 and 115.6 ps. Flow, mean arrival a sink: 476.9 to 544.5 ps at SS (67.6 ps) | r57, r62 |
 | tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps, derated late maximum less early minimum) alone; flat at most 169.2 ps, skew 15.0 ps within each analysis (39.7 ps OCV spread) at SS | check-skew-fgd_framer on r34, r62 (flat timing) |
-| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top port skew 13.7 ps at SS, 15.9 at TT, 17.6 at FF (39.8 ps at SS in r50, when the status registers sat behind a clock-slew repeater) | r34, r35, r61 |
+| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top ingress 14.1 and 12.4 ps, ready and status 12.5 and 17.8 ps at SS and FF (own check, r65), port skew 13.7 ps at SS, 15.9 at TT, 17.6 at FF (sign-off; 39.8 ps at SS in r50, when the status registers sat behind a clock-slew repeater) | r34, r35, r61, r65 |
 | Starting utilization, partition | 58% | 57.6% (scan flop areas); 69.5% after routing | check-floorplan, r35 |
 | Channels | 12 um or narrower | 6.21 um | check-floorplan-lajes_fgd on the r36 placement |
 | SLVT share | 32% of cells or fewer | 0% at both levels (the flow uses LVT and RVT only; the Vt swap uses LVT) | check-slvt, r61 |
@@ -190,7 +190,7 @@ line `ci: N passed, N failed`.
 | `make lajes_fgd-eco`, `make lajes_fgd-vt` | Repair of the routed top on its extracted routes (clock-pin slew, electrical, hold) with a detailed route of every net from its guides, then setup closure by RVT-to-LVT swaps in place; both in the chain to the final stage |
 | `openroad -exit flow/lajes_fgd/grid_probe.tcl` | IR drop estimate of a grid on a placed or routed top, a floorplanning aid (runs/r42; its head names the variables it reads) |
 | `make check-floorplan-fgd_framer`, `make check-floorplan-lajes_fgd` | Floorplan, utilization, channel and scan rules of the placed levels |
-| `make check-skew-fgd_framer` | Partition clock insertion, skew and port-register spread |
+| `make check-skew-fgd_framer`, `make check-skew-lajes_fgd` | Clock insertion, skew and port-register spread of one level, the partitions standing as their views at the top |
 | `make check-flat-timing` | Flat timing of both final netlists with their SPEF, both modes at SS and FF, with `core_clk` per branch, `tx_clk` per partition and the regional gate enables; every clock sink's arrivals in `build/flat/func/CORNER/clock_sinks.txt` |
 | `make check-scan` | Scan shift simulation through all 16 chains of the final netlists |
 | `make check-slvt` | SLVT share of cells per level and overall |
