@@ -141,7 +141,8 @@ not exist yet is marked planned.
        ``tx_gap_cycles_n8`` must be 0 (sign-off goal
        ``bench_tx_gap_cycles_n8``). ``fgd_framer_tb`` drives an 8-cycle
        credit loop and fails on any gap or on a frame short of granules.
-       No make target runs that bench yet
+       It runs as an extra bench in the partition's coverage and mutant
+       checks (CI, and sign-off runs r35 and r57)
    * - R10
      - The 1,027 ingress flops span 432 um. With bit 0 clocked at 400 ps and
        bit 1023 at 500 ps, each is 50 ps from the mean arrival, outside the

@@ -43,9 +43,10 @@ The block has three clock inputs, listed below.
 
 Inside the block ``core_clk`` has a balanced tree of about 450 ps insertion,
 at most 595 ps, with 100 ps of skew across all sinks. Each ``tx_clkN`` has at
-most 350 ps of insertion and 80 ps of skew inside its partition. The top's
-tree is not built yet. The partition trees of run r21 are given in the
-Lajes-FGD Design Specification, section 5.
+most 350 ps of insertion and 80 ps of skew inside its partition. Across
+both routed levels the ``core_clk`` sinks reach at most 585.7 ps at SS, with
+97.2 ps of skew as the Lajes-FGD Design Specification, section 5.1, defines
+it (run r62).
 
 3. Resets
 =========

@@ -532,13 +532,13 @@ is therefore 236 um. The bands from south to north are given below. Their
 heights add to 234 um, and the remaining 2 um is split between the south and
 north edges.
 
-The floorplan of run r10 is 471.6 x 236.0 um. It was derived from a
-provisional partition view of 52.16 x 98.16 um, with channels of 6.16 um,
-edge margins of 5.6 um and bands of 86.8, 45.0, 98.2 and 6.1 um. The
-partition of run r09 (47.79 x 90.18 um) fits that slot with 4.4 um to spare
-across and 8.0 um in height. The top has not yet been derived again from the
-partition's own abstract, so every top figure rests on the provisional view
-and is an estimate.
+The first floorplan (run r10, 471.6 x 236.0 um) was derived from a
+provisional partition view of 52.16 x 98.16 um. The floorplan script derives
+the outline from the partition's abstract, so since the routed partition's
+abstract (47.79 x 90.18 um) replaced that view (run r37 onwards) the top is
+437.1 x 218.7 um, with channels of 6.21 um, edge margins of 5.62 um and
+bands of 77.31, 45.00, 90.18 and 6.21 um (floorplan stage of run r57). The
+planned heights are given below.
 
 .. list-table:: Bands of the top, south to north
    :header-rows: 1
@@ -1007,7 +1007,10 @@ expect. Its runs are selected by ``+test=NAME`` and are listed below.
 A run with the source paced exactly at the slice rate is planned. The
 partition bench ``fgd_framer_tb`` drives the staging side of one partition
 through an 8-cycle credit loop with ``tx_clk`` at +100 ppm and checks every
-frame word and the granules of each frame. No make target runs it yet.
+frame word and the granules of each frame. The partition's sign-off
+configuration names it as an extra bench with four seeds, which the sign-off
+command runs in its coverage and mutant checks, in CI and in every partition
+sign-off run.
 
 The bench prints the figures below, which the sign-off goals of the top
 read.
@@ -1079,8 +1082,7 @@ target that feeds it a bad input and passes only when the check fails, and
      - ``fgd_framer-early``, ``lajes_fgd-early-synth``
    * - Port-register groups
      - 25 ps from the level's mean
-     - ``check-skew-fgd_framer`` (partition); the top's groups by the
-       sign-off command's ``port_skew_ns``
+     - ``check-skew-fgd_framer``, ``check-skew-lajes_fgd``
    * - ``core_clk`` insertion and skew, per sink and per regional branch
      - 595 ps and 100 ps, as defined in section 5.1
      - ``check-flat-timing`` (functional mode, SS and FF)
