@@ -44,21 +44,22 @@ check-skew-lajes_fgd: build/lajes_fgd/8_final.odb $(CLOCK_TREE_DEPS)
 # Self-test
 # ----------------------------------------------------------------------------
 
-# A 5 ps tx_clk skew limit that no tree meets must fail on that rule alone
-check-skew-selftest: build/fgd_framer/6_cts.odb $(CLOCK_TREE_DEPS)
-	@( $(call clock_tree_check,fgd_framer,$<,$(CLOCK_TREE_BUILD)/selftest.log,TX_SKEW_LIMIT_PS=5) ); \
+# $(call clock_tree_selftest,LEVEL,DATABASE,LOG,OVERRIDES,PATTERN,CASE), a run
+# on the placement estimate that must fail with a line matching PATTERN
+define clock_tree_selftest
+	( $(call clock_tree_check,$(1),$(2),$(CLOCK_TREE_BUILD)/$(3),$(4)) ); \
 	    status=$$?; \
-	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: a 5 ps tx_clk skew limit passed"; exit 1; fi; \
-	    if ! grep -qE "^FAIL  tx_clk skew .*limit <= 5\.0 ps" $(CLOCK_TREE_BUILD)/selftest.log; then \
-	        echo "SELFTEST FAIL: no tx_clk skew miss reported"; exit 1; fi; \
-	    echo "SELFTEST PASS: a 5 ps tx_clk skew limit is rejected"
+	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: $(6) passed"; exit 1; fi; \
+	    if ! grep -qE "$(5)" $(CLOCK_TREE_BUILD)/$(3); then \
+	        echo "SELFTEST FAIL: $(6) failed without its own line"; exit 1; fi; \
+	    echo "SELFTEST PASS: $(6) is rejected"
+endef
 
-# A 5 ps port-register limit must fail on the top's ingress group
+# A 5 ps tx_clk skew limit that no tree meets must fail on that rule alone,
+# and a 5 ps port-register limit on the top's ingress group
+check-skew-selftest: build/fgd_framer/6_cts.odb $(CLOCK_TREE_DEPS)
+	@$(call clock_tree_selftest,fgd_framer,$<,selftest.log,TX_SKEW_LIMIT_PS=5,^FAIL  tx_clk skew .*limit <= 5\.0 ps,a 5 ps tx_clk skew limit)
+
 check-skew-selftest: check-skew-selftest-top
 check-skew-selftest-top: build/lajes_fgd/6_cts.odb $(CLOCK_TREE_DEPS)
-	@( $(call clock_tree_check,lajes_fgd,$<,$(CLOCK_TREE_BUILD)/selftest_top.log,PORT_SPREAD_LIMIT_PS=5) ); \
-	    status=$$?; \
-	    if [ $$status -eq 0 ]; then echo "SELFTEST FAIL: a 5 ps port-register limit passed at the top"; exit 1; fi; \
-	    if ! grep -qE "^FAIL  ingress core_clk spread .*limit <= 5\.0 ps" $(CLOCK_TREE_BUILD)/selftest_top.log; then \
-	        echo "SELFTEST FAIL: no ingress spread miss reported at the top"; exit 1; fi; \
-	    echo "SELFTEST PASS: a 5 ps port-register limit is rejected at the top"
+	@$(call clock_tree_selftest,lajes_fgd,$<,selftest_top.log,PORT_SPREAD_LIMIT_PS=5,^FAIL  ingress core_clk spread .*limit <= 5\.0 ps,a 5 ps port-register limit at the top)
