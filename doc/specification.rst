@@ -941,10 +941,9 @@ is open. Nothing is padded and no function is cut.
 
 The hold repair inserts ``BUFx2`` cells, because the flow's dont-use list
 keeps every weak cell out, the kit's hold buffers included. Allowed to use
-``HB4xp67``, which gives about three times the delay at FF, the partition's
-repair needs 911 fewer cells by the global route (run r64, stages up to the
-global route only). Across both levels that would give about 178,500 placed
-cells (estimate).
+``HB4xp67``, which gives about three times the delay at FF, the partition
+routes to 17,443 placed cells, 914 fewer (run r64, not signed off). Across
+both levels that would give about 178,500 placed cells (estimate).
 
 10. Verification and sign-off
 =============================

@@ -39,7 +39,9 @@ The partition's ``cts.tcl``, ``groute.tcl`` and ``groute_shift.tcl`` lift
 the dont-use mark from ``HB*xp67`` for each ``repair_timing -hold`` and set
 it again after. The stages from ``cts`` to ``groute_shift`` ran on a copy
 of the r34 partition build (``/var/cache/lajes-hold``, 4 threads, about 5
-minutes). Routing was not run.
+minutes), then the detailed route, the final stage and the views (at low
+priority beside the clean-checkout run, 1 hour). No sign-off run was made
+on it.
 
 3. Figures
 ==========
@@ -71,15 +73,31 @@ minutes). Routing was not run.
    * - Shift-mode hold after groute_shift
      - +12.0 ps
      - +12.9 ps
+   * - Router violations at the end
+     - 0
+     - 0
+   * - Placed cells after routing, taps and fill aside
+     - 18,357
+     - 17,443
+   * - HB4xp67 and BUFx2 RVT after routing
+     - none and 4,654
+     - 3,324 and 419
+   * - Cell area after routing, taps and fill aside
+     - 2,766.9 um2
+     - 2,796.8 um2
+   * - Flow timing after extraction, core_clk setup and hold
+     - +106.7, +0.3 ps
+     - +83.9, +1.0 ps
 
 4. Outcome
 ==========
 
-The hold buffers fall from 4,226 to 3,318 at the global route, 911 cells
-fewer in each partition, about 7,300 over eight. Most scan-input hold
-misses need a single buffer of either kind, so the slower cell saves less
-than its delay ratio suggests. Area grows by 1%, and setup loses 17 ps of
-its 86 ps. If the top's 14,026 hold-repair BUFx2 cells fell in the same
-proportion (21%), the total would be about 178,500 (188,796 less 7,300 and
-3,000); that is an estimate, not a routed figure. Taking it needs both levels routed and signed off again, so
-it was not taken in this session.
+The hold buffers fall from 4,226 to 3,318 at the global route, and the
+routed partition holds 914 fewer cells (17,443), about 7,300 over eight.
+Most scan-input hold misses need a single buffer of either kind, so the
+slower cell saves less than its delay ratio suggests. Cell area grows by 1%,
+and setup loses 17 ps at the global route and 23 ps after routing. If the
+top's 14,026 hold-repair BUFx2 cells fell in the same proportion (21%), the
+total would be about 178,500 (188,796 less 7,300 and 3,000), an estimate
+and not a routed figure. Taking it needs both levels routed and signed off
+again, so it was not taken here.

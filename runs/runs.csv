@@ -58,8 +58,8 @@ r58,1ce2157,fgd_framer,trial,88.3,0.0,-3.7,0,,15659,2359.6,FIFO_DEPTH 8 on branc
 r59,1ce2157,lajes_fgd,diagnostic,,,,,,,,flat timing func SS and FF on the r54 and r34 netlists with every derate set to 1.0 (make check-flat-timing with an extra SDC; build in /var/cache): core_clk over all sinks 433.9 to 558.1 ps at SS (124.2 ps) and 254.0 to 340.1 ps at FF (86.2 ps) against 173.8 and 115.9 ps from earliest early to latest late arrival in r55; top flops 94.5 ps partition flops 99.8 ps branch gate0 108.2 ps at SS; a measurement only
 r57,1ce2157,lajes_fgd,signoff,17.3,0.0,5.6,0,0,41940,5428.8,make signoff from a clean checkout (fresh clone and empty build folder; partition layout at 9ac82e4 with the same partition inputs then the rest at 1ce2157): partition layout 5206 s and sign-off SIGNOFF PASS in 2451 s with r34/r35's figures exactly; top layout from synthesis 11368 s: post-route repair with the 30 ps ingress and scan-input hold margin 2923 new or resized cells (1487 hold endpoints worst -41.5 ps); reroute 10424 1852 1494 19 0 violations in 1 h 15 min on 12 threads; the same 17 Vt swaps; setup +17.3 ps hold +5.6 ps in the flow; core_clk 476.9 to 544.5 ps at SS (67.6 ps); router paths +368.6 and +350.7 ps; 188796 placed cells in all; top sign-off step: SIGNOFF FAIL with 28 checks passed and electrical failed (u_framer7/cfg_frame[4] 102.9 ps at SS against the view's 100 ps); drc 0 violations; lvs; slack setup +17.3 ps hold +5.6 ps; clocks port skew 13.7 ps SS 15.9 TT 17.6 FF and clock-pin slew 49.8 ps TT; power 228.7 mW; ir 1.71%; record passes within 2% of r55; own checks: flat timing fails only on core_clk skew (173.6 ps SS 115.6 ps FF) with setup +30.5 ps and hold +14.2/+0.3 ps in both modes; slvt 0% scan shift 16 chains four-state floorplan clock_tree handoff pass; not recorded; make signoff: 9 passed 2 failed; record runs/r57_make_signoff_clean.rst
 r60,e00016d,lajes_fgd,final,17.3,0.0,5.6,0,,41940,5428.8,vt stage and after run again on a copy of the r57 build with the partition-input slew swap in vt_swap.tcl: u_framer7/cfg_frame[4] from 102.9 to 91.2 ps at SS by its driver place14413 BUFx5 RVT to LVT (18 swaps in all); no route change; timing unchanged; record runs/r60_lajes_fgd_slew_swap.rst
-r61,e00016d,lajes_fgd,signoff,17.3,,5.6,0,0,41940,5428.8,"whole signoff run --record on the r60 database: SIGNOFF PASS (29 checks passed in 1 h 50 min; drc 0 violations; lvs; electrical 0 pins over with u_framer7/cfg_frame[4] at 91.2 ps SS; slack setup +17.3 ps hold +5.6 ps; clocks port skew 13.7 ps SS 15.9 TT 17.6 FF and clock-pin slew 49.8 ps TT; power 228.7 mW; ir 1.71%; coverage 97.9/98.1%; mutants 86.7/95%); recorded; own checks on r60 by make: flat timing fails only on core_clk skew (173.6 ps SS 115.6 ps FF) with setup +30.5 ps and hold +14.2/+0.3 ps in both modes; check-slvt 0% check-scan 16 chains 35288 flops check-x check-floorplan-lajes_fgd pass; make handoff rebuilt from r57's partition and r60"
+r61,e00016d,lajes_fgd,signoff,17.3,,5.6,0,0,41940,5428.8,whole signoff run --record on the r60 database: SIGNOFF PASS (29 checks passed in 1 h 50 min; drc 0 violations; lvs; electrical 0 pins over with u_framer7/cfg_frame[4] at 91.2 ps SS; slack setup +17.3 ps hold +5.6 ps; clocks port skew 13.7 ps SS 15.9 TT 17.6 FF and clock-pin slew 49.8 ps TT; power 228.7 mW; ir 1.71%; coverage 97.9/98.1%; mutants 86.7/95%); recorded; own checks on r60 by make: flat timing fails only on core_clk skew (173.6 ps SS 115.6 ps FF) with setup +30.5 ps and hold +14.2/+0.3 ps in both modes; check-slvt 0% check-scan 16 chains 35288 flops check-x check-floorplan-lajes_fgd pass; make handoff rebuilt from r57's partition and r60
 r62,b438be4,lajes_fgd,flat,30.5,0.0,0.3,,,,,"make check-flat-timing on the r60 and r34 netlists with skew taken within each analysis (early or late) without the OCV derate: all four sessions CHECK PASS; core_clk skew 97.2 ps SS (early; 88.6 ps late) and 71.7 ps FF (early; 69.6 ps late); worst branch gate0 80.0 ps SS; insertion 585.7 ps; OCV spread 173.6/115.6 ps as in r61; setup +30.5 ps hold +14.2 ps SS and +0.3 ps FF in both modes; the kit's input capacitance ranges put early arrivals 11 to 22 ps (FF) and 23 to 43 ps (SS) ahead of late ones at the same sink without derate, which explains r59's 124.2 ps; record runs/r62_flat_clock_skew.rst"
 r63,5e43a29,lajes_fgd,trial,3.9,0.0,0.4,,,51910,,"tree balance trial on branch cts-mid (not on main) from a copy of the r60 build, cts stage only: each partition counted at the midpoint of its view's minimum and maximum tree path (174.7 ps at SS) instead of the maximum (201.1 ps); 79 and 29 balance buffers (71 and 26); flat timing estimate on placement parasitics func SS: core_clk skew 76.6 ps early 62.9 ps late (95.0 and 82.3 ps on the r60 tree), branch gate0 59.4 ps (93.4); flow setup +3.9 ps (+13.2) on the functional scan_out port paths and hold +0.4 ps (+1.6) after the stage's repair; not taken: a top rebuild from cts and a sign-off run did not fit beside the clean-checkout make signoff; record runs/r63_lajes_fgd_balance_midpoint.rst"
-r64,4704f28,fgd_framer,trial,68.7,0.0,12.1,,,18253,2820.0,"hold repair trial on branch hold-buffer (not on main) from a copy of the r34 partition build, cts to groute_shift: HB*xp67 lifted from the dont-use list for each repair_timing -hold; the resizer takes HB4xp67_ASAP7_75t_R (42.1 ps at FF against 14.4 ps for BUFx2 at 1.44 fF); after groute 18253 cells (19164), 3318 HB4xp67 and 419 BUFx2 (4645 BUFx2), area 2820.0 um2 (2790.0), setup +68.7 ps (+85.6), hold +12.1 ps, shift hold +12.9 ps; about 7300 cells fewer over eight partitions, about 178500 in all if the top saved in proportion (estimate); not taken: both levels would need routing and sign-off again; record runs/r64_fgd_framer_hold_buffers.rst"
+r64,4704f28,fgd_framer,final,83.9,0.0,1.0,,0,17443,2796.8,"hold repair trial on branch hold-buffer (not on main) from a copy of the r34 partition build, cts to views (route and final at low priority beside the clean-checkout run): HB*xp67 lifted from the dont-use list for each repair_timing -hold; the resizer takes HB4xp67_ASAP7_75t_R (42.1 ps at FF against 14.4 ps for BUFx2 at 1.44 fF); after groute 18253 cells (19164), 3318 HB4xp67 and 419 BUFx2 (4645 BUFx2), area 2820.0 um2 (2790.0), setup +68.7 ps (+85.6), hold +12.1 ps, shift hold +12.9 ps; routed with 0 violations to 17443 placed cells taps and fill aside (18357 in r34), 3324 HB4xp67 and 419 BUFx2, cell area 2796.8 um2 (2766.9), flow setup +83.9 ps (+106.7) hold +1.0 ps (+0.3) after extraction; no sign-off run; about 7300 cells fewer over eight partitions, about 178500 in all if the top saved in proportion (estimate); not taken: both levels would need routing and sign-off again; record runs/r64_fgd_framer_hold_buffers.rst"
 r65,b2d3988,lajes_fgd,clock,,,,,,,,"make check-skew-fgd_framer check-skew-lajes_fgd on r34 and r60 with their SPEF, now at SS and at FF and with the top's port-register groups: top ingress 1027 flops 14.1 ps SS 12.4 ps FF and ready and status 28 flops 12.5 ps SS 17.8 ps FF from the level mean (502.4 and 295.8 ps) against 25 ps; partition staging input 7.6/5.5 ps and transmit output 7.7/8.5 ps; core_clk insertion 585.7 ps top 240.5 ps partition at SS; every item passes; check-skew-selftest passes both cases (a first run of the new top case stopped after its first table with no error line while the script was being edited; run again it passed)"

@@ -81,9 +81,10 @@ Open, in `signoff/pending` with its figure, from the project's own checks:
   FIFO_DEPTH 8 routes to 15,659 cells (about 166,400 in all), but the top
   testbench's scan test fails at depths 8 and 10 (r58), so FIFO_DEPTH stays
   at 12. A hold repair allowed to use the kit's `HB4xp67` hold buffer, which
-  the dont-use list keeps out, takes 911 cells from each partition at the
-  global route (r64, a trial of the partition's stages to the global route,
-  not taken), which would give about 178,500 in all by estimate.
+  the dont-use list keeps out, routes the partition to 17,443 cells, 914
+  fewer, with setup +83.9 ps and hold +1.0 ps (r64, a trial of the
+  partition's layout without sign-off, not taken), which would give about
+  178,500 in all by estimate.
 
 Also open: `make signoff` has not completed from a clean checkout of a
 commit that carries the slew swap (e00016d) and the skew definition
@@ -114,7 +115,7 @@ changes need a reason from a report, a review or a failing test.
 | Top sign-off | **Signed off**: SIGNOFF PASS on the r60 database (whole run r61, 29 checks passed): setup +17.3 ps at SS, hold +5.6 ps at FF, drc, lvs, electrical, clocks, power, ir, bench, coverage, mutants, gatesim, equiv pass; the clean rebuild before the slew swap (r57) failed only electrical |
 | `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (the top's sign-off on one partition input's slew, since closed in r60, and flat timing on core_clk skew, since judged within each analysis). On r60 (r61, r62, run by make step by step): flat timing passes in both modes at SS and FF, SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
 | Hand-off views (`make handoff`) | Built from r57's partition and from r60, with a manifest (r61) |
-| Size against about 170,000 placed cells | Open: 188,796 (r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the kit's HB4xp67 hold buffer saves 911 cells a partition at the global route (r64, trial) |
+| Size against about 170,000 placed cells | Open: 188,796 (r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the kit's HB4xp67 hold buffer saves 914 cells a routed partition (r64, trial) |
 | Post-route closure | `eco.tcl` repairs on the extracted routes, with 30 ps more hold asked of the ingress ports and scan inputs, and routes every net again from its guides (r48, r52, r54, r57); `vt_swap.tcl` then closes setup and the slew at partition inputs by RVT-to-LVT swaps in place (r52, r54, r60) |
 
 ## Targets and measured figures
