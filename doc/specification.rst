@@ -942,8 +942,9 @@ is open. Nothing is padded and no function is cut.
 The hold repair inserts ``BUFx2`` cells, because the flow's dont-use list
 keeps every weak cell out, the kit's hold buffers included. Allowed to use
 ``HB4xp67``, which gives about three times the delay at FF, the partition
-routes to 17,443 placed cells, 914 fewer (run r64, not signed off). Across
-both levels that would give about 178,500 placed cells (estimate).
+routes to 17,443 placed cells, 914 fewer (run r64), and passes every
+sign-off check but the comparison with the recorded figures (run r66).
+Across both levels that would give about 178,500 placed cells (estimate).
 
 10. Verification and sign-off
 =============================

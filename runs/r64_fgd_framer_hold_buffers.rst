@@ -40,8 +40,8 @@ the dont-use mark from ``HB*xp67`` for each ``repair_timing -hold`` and set
 it again after. The stages from ``cts`` to ``groute_shift`` ran on a copy
 of the r34 partition build (``/var/cache/lajes-hold``, 4 threads, about 5
 minutes), then the detailed route, the final stage and the views (at low
-priority beside the clean-checkout run, 1 hour). No sign-off run was made
-on it.
+priority beside the clean-checkout run, 1 hour), and a whole sign-off run
+without ``--record`` (run r66, section 4).
 
 3. Figures
 ==========
@@ -89,7 +89,26 @@ on it.
      - +106.7, +0.3 ps
      - +83.9, +1.0 ps
 
-4. Outcome
+4. Sign-off (run r66)
+=====================
+
+``signoff run signoff/fgd_framer.toml -j 4`` on the trial's database passed
+every check but the comparison with the recorded figures, which the trial
+moves by design::
+
+    PASS  lvs          7 of 7 items passed, 114 s
+    PASS  electrical   13 of 13 items passed, 370 s
+    PASS  slack        36 of 36 items passed, 373 s
+    PASS  drc          3 of 3 items passed, 2555 s
+    FAIL  record       16 of 19 items passed, 0 s
+            fail power_mw: 6.9024, recorded as 7.0672 (within 0.141)
+            fail setup_slack_ns: 0.084268, recorded as 0.10668 (within 0.0188)
+            fail wire_length_um: 85646, recorded as 87427 (within 1.75e+03)
+    SIGNOFF FAIL fgd_framer (not signed off): 26 passed; failed: record
+
+Power falls by 2.3% and wire length by 2.0% with the fewer buffers.
+
+5. Outcome
 ==========
 
 The hold buffers fall from 4,226 to 3,318 at the global route, and the
@@ -99,5 +118,7 @@ slower cell saves less than its delay ratio suggests. Cell area grows by 1%,
 and setup loses 17 ps at the global route and 23 ps after routing. If the
 top's 14,026 hold-repair BUFx2 cells fell in the same proportion (21%), the
 total would be about 178,500 (188,796 less 7,300 and 3,000), an estimate
-and not a routed figure. Taking it needs both levels routed and signed off
-again, so it was not taken here.
+and not a routed figure. The partition passes every sign-off check but the
+comparison with the recorded figures. Taking it needs the partition recorded
+again and the top routed and signed off on its new views, about 5 hours, so
+it was not taken here.

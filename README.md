@@ -82,9 +82,10 @@ Open, in `signoff/pending` with its figure, from the project's own checks:
   testbench's scan test fails at depths 8 and 10 (r58), so FIFO_DEPTH stays
   at 12. A hold repair allowed to use the kit's `HB4xp67` hold buffer, which
   the dont-use list keeps out, routes the partition to 17,443 cells, 914
-  fewer, with setup +83.9 ps and hold +1.0 ps (r64, a trial of the
-  partition's layout without sign-off, not taken), which would give about
-  178,500 in all by estimate.
+  fewer, with setup +83.9 ps and hold +1.0 ps (r64, not taken); its
+  sign-off run passes every check but the comparison with the recorded
+  figures (r66). With the top done the same way the total would be about
+  178,500 by estimate.
 
 Also open: `make signoff` has not completed from a clean checkout of a
 commit that carries the slew swap (e00016d) and the skew definition
