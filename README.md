@@ -31,8 +31,8 @@ it, with the own checks. Run r62 is flat timing on r60 with skew taken
 within each analysis (commit b438be4). The partition's figures come from
 r34, its sign-off from r35, r50 and r57, whose clean rebuild gave the same
 figures.
-CI of commit eed0ffe (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 10 minutes.
+CI of commit 708e7bf (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 11 minutes.
 
 Both levels are **signed off**:
 
