@@ -38,7 +38,7 @@ passed, 0 failed, in 11 minutes.
 Both levels are **signed off**:
 
 * the partition `fgd_framer`: SIGNOFF PASS, 26 checks (r35, r50, and the
-  clean rebuild r57): setup +106.7 ps, hold +0.3 ps, 18,357 placed cells;
+  clean rebuilds r57 and r67): setup +106.7 ps, hold +0.3 ps, 18,357 placed cells;
 * the top `lajes_fgd`: SIGNOFF PASS, 29 checks, on the database of r60
   (run r61, 1 h 50 min): setup +17.3 ps at SS, hold +5.6 ps at FF (the
   worst of both modes and three corners), drc 0 violations, lvs,
@@ -91,9 +91,9 @@ Open, in `signoff/pending` with its figure, from the project's own checks:
 `make signoff` from a clean checkout of b438be4 (r67) rebuilt both levels
 with the current flow: the partition's netlist and DEF are byte-identical to
 r34's and it signed off again (SIGNOFF PASS), and the top's netlist and DEF
-are byte-identical to r60's (SPEF and GDS differ only in their dates), so
-the database that r61 signed off is the one the flow builds from the
-repository. That run's own top sign-off and flat, SLVT, scan, four-state
+are byte-identical to r60's (SPEF and GDS differ only in their dates). No
+flow, constraint or RTL file changed after b438be4, so the database that
+r61 signed off is the one the flow builds from the repository. That run's own top sign-off and flat, SLVT, scan, four-state
 and hand-off steps had not finished when these results were committed.
 
 SLVT share (0%), scan shift through all 16 chains (35,288 flops), the top's
