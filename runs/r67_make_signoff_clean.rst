@@ -66,9 +66,20 @@ differs from r57's by 0.1 to 0.2 ps in a few mean arrivals, while the tree
 database's cell and timing reports are identical; the cause was not
 looked into.
 
-4. Not yet seen
+4. Flat timing
+==============
+
+The four sessions of the flat-timing step had ended, each in CHECK PASS,
+with the figures of r62: core_clk skew 97.2 ps at SS and 71.7 ps at FF,
+setup +30.5 ps, hold +14.2 ps at SS and +0.3 ps at FF. Its self-test was
+still running, so the step itself had no result yet::
+
+    core_clk   all sinks            33874      412.2      585.7      173.6       97.2       88.6       97.2
+    PASS  core_clk skew, top and partitions          97.2 ps  limit <= 100.0 ps
+
+5. Not yet seen
 ===============
 
-The top's sign-off step of this run, its flat timing, SLVT, scan shift,
-four-state and hand-off steps had not finished when the session's results
+The top's sign-off step, the flat-timing self-test and the SLVT, scan
+shift, four-state and hand-off steps had not finished when these results
 were committed, so no figure of theirs is in this record.

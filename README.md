@@ -93,7 +93,8 @@ with the current flow: the partition's netlist and DEF are byte-identical to
 r34's and it signed off again (SIGNOFF PASS), and the top's netlist and DEF
 are byte-identical to r60's (SPEF and GDS differ only in their dates). No
 flow, constraint or RTL file changed after b438be4, so the database that
-r61 signed off is the one the flow builds from the repository. That run's own top sign-off and flat, SLVT, scan, four-state
+r61 signed off is the one the flow builds from the repository. Its four flat-timing sessions passed with r62's figures; its
+own top sign-off, the flat-timing self-test and the SLVT, scan, four-state
 and hand-off steps had not finished when these results were committed.
 
 SLVT share (0%), scan shift through all 16 chains (35,288 flops), the top's
