@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ======================================================================
-Run r67: make signoff from a Clean Checkout of b438be4 (in progress)
+Run r67: make signoff from a Clean Checkout of b438be4
 ======================================================================
 
 1. Purpose
@@ -15,13 +15,17 @@ flow of commit e00016d. This run builds every level again from a fresh
 clone of commit b438be4, whose flow inputs are those of e00016d, into an
 empty build folder (``/var/cache/clean-signoff3``, build
 ``/var/cache/lajes-clean-build3``), with ``make signoff`` at the pinned 4
-threads. It started at 20:06.
+threads. It started at 20:06 and ended at 02:14 with all 11 steps
+passed::
+
+    PASS  lajes_fgd_signoff      6152 s  SIGNOFF PASS
+    signoff: 11 passed, 0 open or failed
 
 2. Steps finished
 =================
 
-The steps below had finished when this record was written; the top's
-sign-off run and the remaining own checks were still running.
+The steps are listed below. The first version of this record was
+committed while the top's sign-off and the later own checks still ran.
 
 .. list-table:: make signoff steps
    :header-rows: 1
@@ -44,6 +48,15 @@ sign-off run and the remaining own checks were still running.
    * - ``clock_tree``
      - PASS (the partition only, as at b438be4)
      - 45 s
+   * - ``flat_timing``, with its self-test
+     - PASS
+     - 1,947 s
+   * - ``slvt``, ``scan_shift``, ``four_state``, ``handoff``
+     - PASS
+     - 8, 263, 14 and 2 s
+   * - ``lajes_fgd_signoff``
+     - SIGNOFF PASS, 29 checks, record within 2% of r61
+     - 6,152 s
 
 3. Comparison with the databases of r34 and r60
 ===============================================
@@ -66,20 +79,18 @@ differs from r57's by 0.1 to 0.2 ps in a few mean arrivals, while the tree
 database's cell and timing reports are identical; the cause was not
 looked into.
 
-4. Flat timing
-==============
+4. Flat timing and sign-off
+===========================
 
-The four sessions of the flat-timing step had ended, each in CHECK PASS,
-with the figures of r62: core_clk skew 97.2 ps at SS and 71.7 ps at FF,
-setup +30.5 ps, hold +14.2 ps at SS and +0.3 ps at FF. Its self-test was
-still running, so the step itself had no result yet::
+The four sessions of the flat-timing step ended in CHECK PASS with the
+figures of r62: core_clk skew 97.2 ps at SS and 71.7 ps at FF, setup
++30.5 ps, hold +14.2 ps at SS and +0.3 ps at FF; its three self-test cases
+were rejected as they must be::
 
     core_clk   all sinks            33874      412.2      585.7      173.6       97.2       88.6       97.2
     PASS  core_clk skew, top and partitions          97.2 ps  limit <= 100.0 ps
 
-5. Not yet seen
-===============
-
-The top's sign-off step, the flat-timing self-test and the SLVT, scan
-shift, four-state and hand-off steps had not finished when these results
-were committed, so no figure of theirs is in this record.
+The top's sign-off gives r61's figures (setup +17.3 ps, hold +5.6 ps,
+power 228.7 mW) and passes its record comparison (19 of 19 items). In the
+fresh clone the sign-off command's ``lock`` item was not applicable; it
+runs in CI and passed in r61.

@@ -64,4 +64,4 @@ r63,5e43a29,lajes_fgd,trial,3.9,0.0,0.4,,,51910,,"tree balance trial on branch c
 r64,4704f28,fgd_framer,final,83.9,0.0,1.0,,0,17443,2796.8,"hold repair trial on branch hold-buffer (not on main) from a copy of the r34 partition build, cts to views (route and final at low priority beside the clean-checkout run): HB*xp67 lifted from the dont-use list for each repair_timing -hold; the resizer takes HB4xp67_ASAP7_75t_R (42.1 ps at FF against 14.4 ps for BUFx2 at 1.44 fF); after groute 18253 cells (19164), 3318 HB4xp67 and 419 BUFx2 (4645 BUFx2), area 2820.0 um2 (2790.0), setup +68.7 ps (+85.6), hold +12.1 ps, shift hold +12.9 ps; routed with 0 violations to 17443 placed cells taps and fill aside (18357 in r34), 3324 HB4xp67 and 419 BUFx2, cell area 2796.8 um2 (2766.9), flow setup +83.9 ps (+106.7) hold +1.0 ps (+0.3) after extraction; no sign-off run; about 7300 cells fewer over eight partitions, about 178500 in all if the top saved in proportion (estimate); not taken: both levels would need routing and sign-off again; record runs/r64_fgd_framer_hold_buffers.rst"
 r65,b2d3988,lajes_fgd,clock,,,,,,,,"make check-skew-fgd_framer check-skew-lajes_fgd on r34 and r60 with their SPEF, now at SS and at FF and with the top's port-register groups: top ingress 1027 flops 14.1 ps SS 12.4 ps FF and ready and status 28 flops 12.5 ps SS 17.8 ps FF from the level mean (502.4 and 295.8 ps) against 25 ps; partition staging input 7.6/5.5 ps and transmit output 7.7/8.5 ps; core_clk insertion 585.7 ps top 240.5 ps partition at SS; every item passes; check-skew-selftest passes both cases (a first run of the new top case stopped after its first table with no error line while the script was being edited; run again it passed)"
 r66,4704f28,fgd_framer,signoff,84.3,,,0,0,17443,2796.8,"whole signoff run without --record on the r64 trial partition (HB4xp67 hold buffers; branch hold-buffer, not on main): 26 checks pass (lvs, electrical, slack, drc, clocks, gatesim, mutants, coverage and the rest); record fails on the figures the trial moves: power 6.90 mW (7.07 recorded), setup 84.3 ps (106.7), wire length 85646 um (87427); SIGNOFF FAIL on record only; record runs/r64_fgd_framer_hold_buffers.rst"
-r67,b438be4,lajes_fgd,final,17.3,0.0,5.6,0,,41940,5428.8,"make signoff from a clean checkout of b438be4 (fresh clone /var/cache/clean-signoff3 and empty build folder; started 20:06, still running at the commit of this row): fgd_framer_layout PASS 3944 s; fgd_framer_signoff SIGNOFF PASS 2473 s; lajes_fgd_layout PASS 11946 s; floorplan and clock_tree PASS; the four flat-timing sessions CHECK PASS with r62 figures (skew 97.2 ps SS 71.7 ps FF); partition netlist and DEF byte-identical to r34; top netlist and DEF byte-identical to r60, SPEF identical but its date line and GDS identical but its record dates; reroute 10424 1852 1494 19 0 violations and the same 18 Vt swaps; top sign-off, the flat self-test and the other own checks not finished; record runs/r67_make_signoff_clean.rst"
+r67,b438be4,lajes_fgd,signoff,17.3,0.0,5.6,0,0,41940,5428.8,"make signoff from a clean checkout of b438be4 (fresh clone /var/cache/clean-signoff3 and empty build folder; started 20:06, ended 02:14 with 11 steps passed and 0 failed): fgd_framer_layout PASS 3944 s; fgd_framer_signoff SIGNOFF PASS 2473 s; lajes_fgd_layout PASS 11946 s; floorplan and clock_tree PASS; the four flat-timing sessions CHECK PASS with r62 figures (skew 97.2 ps SS 71.7 ps FF); partition netlist and DEF byte-identical to r34; top netlist and DEF byte-identical to r60, SPEF identical but its date line and GDS identical but its record dates; reroute 10424 1852 1494 19 0 violations and the same 18 Vt swaps; flat self-test slvt scan_shift four_state handoff PASS; lajes_fgd_signoff SIGNOFF PASS in 6152 s (29 checks; setup +17.3 ps hold +5.6 ps power 228.7 mW; record 19 of 19 within 2% of r61); record runs/r67_make_signoff_clean.rst"

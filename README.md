@@ -93,9 +93,9 @@ with the current flow: the partition's netlist and DEF are byte-identical to
 r34's and it signed off again (SIGNOFF PASS), and the top's netlist and DEF
 are byte-identical to r60's (SPEF and GDS differ only in their dates). No
 flow, constraint or RTL file changed after b438be4, so the database that
-r61 signed off is the one the flow builds from the repository. Its four flat-timing sessions passed with r62's figures; its
-own top sign-off, the flat-timing self-test and the SLVT, scan, four-state
-and hand-off steps had not finished when these results were committed.
+r61 signed off is the one the flow builds from the repository. The run ended with all 11 steps passed, the top's sign-off
+SIGNOFF PASS (29 checks, r61's figures), flat timing with r62's figures and
+every own check with its self-test, in 6 h 8 min.
 
 SLVT share (0%), scan shift through all 16 chains (35,288 flops), the top's
 floorplan check and the four-state check pass on r60 (r61); the hand-off
@@ -119,7 +119,7 @@ changes need a reason from a report, a review or a failing test.
 | Top `lajes_fgd`, clock tree | Built (r52): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; each regional gate where the tree builder puts it, its enable flop beside it; 477.0 to 544.8 ps at SS (67.8 ps) and 277.6 to 333.2 ps at FF (55.7 ps) after the post-route repair of r54, 476.9 to 544.5 ps (67.6 ps) and 277.5 to 333.0 ps (55.5 ps) in r57; sign-off clocks passes (r57, r61); flat skew 97.2 ps at SS and 71.7 ps at FF within each analysis (r62) |
 | Top routing and GDS | Done (r57, from synthesis in a clean checkout): the post-route repair's reroute ended with no router violations (5 passes, 1 h 15 min on 12 threads), GDS merged with the partitions'; drc 0 violations and LVS pass (r57, r61) |
 | Top sign-off | **Signed off**: SIGNOFF PASS on the r60 database (whole run r61, 29 checks passed): setup +17.3 ps at SS, hold +5.6 ps at FF, drc, lvs, electrical, clocks, power, ir, bench, coverage, mutants, gatesim, equiv pass; the clean rebuild before the slew swap (r57) failed only electrical |
-| `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (the top's sign-off on one partition input's slew, since closed in r60, and flat timing on core_clk skew, since judged within each analysis). From a clean checkout of b438be4 (r67): both layouts, the partition's sign-off, floorplan and clock-tree steps pass and the top rebuilds r60 byte for byte; its later steps unfinished at this commit. On r60 (r61, r62, run by make step by step): flat timing passes in both modes at SS and FF, SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
+| `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (the top's sign-off on one partition input's slew, since closed in r60, and flat timing on core_clk skew, since judged within each analysis). From a clean checkout of b438be4 (r67): 11 steps passed, 0 failed, both sign-off runs SIGNOFF PASS, and the top rebuilds r60 byte for byte. On r60 (r61, r62, run by make step by step): flat timing passes in both modes at SS and FF, SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
 | Hand-off views (`make handoff`) | Built from r57's partition and from r60, with a manifest (r61) |
 | Size against about 170,000 placed cells | Open: 188,796 (r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the kit's HB4xp67 hold buffer saves 914 cells a routed partition (r64, trial) |
 | Post-route closure | `eco.tcl` repairs on the extracted routes, with 30 ps more hold asked of the ingress ports and scan inputs, and routes every net again from its guides (r48, r52, r54, r57); `vt_swap.tcl` then closes setup and the slew at partition inputs by RVT-to-LVT swaps in place (r52, r54, r60) |
