@@ -91,6 +91,8 @@ were rejected as they must be::
     PASS  core_clk skew, top and partitions          97.2 ps  limit <= 100.0 ps
 
 The top's sign-off gives r61's figures (setup +17.3 ps, hold +5.6 ps,
-power 228.7 mW) and passes its record comparison (19 of 19 items). In the
-fresh clone the sign-off command's ``lock`` item was not applicable; it
-runs in CI and passed in r61.
+power 228.7 mW) and passes its record comparison (19 of 19 items). The
+sign-off command's ``lock`` item compares the limits with a lock beside the
+checkout; the fresh clone has none, so the item read "not applicable", as it
+does in the clones that CI runs in. It passed in r61, run in the working
+checkout.
