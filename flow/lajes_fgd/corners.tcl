@@ -49,13 +49,23 @@ proc framer_tree_latency {corner} {
     set body [string range $text [lindex $found 1] end]
     set body [string range $body 0 [expr {[regexp -indices {\n\s*(pin|bus)\s*\(} $body next] ? [lindex $next 0] : "end"}]]
 
-    set latency 0.0
-    foreach {match group} [regexp -all -inline {max_clock_tree_path\s*;(.*?)\}\s*\}} $body] {
-        foreach {match value} [regexp -all -inline {values\s*\(\s*"([-0-9.eE+]+)"} $group] {
-            set latency [expr {max($latency, $value * $scale)}]
+    # The flops span the view's minimum to maximum tree path, so the
+    # partition counts at the midpoint of the two
+    set bounds {}
+    foreach {kind pick} {min min max max} {
+        set values {}
+        set pattern [format {%s_clock_tree_path\s*;(.*?)\}\s*\}} $kind]
+        foreach {match group} [regexp -all -inline $pattern $body] {
+            foreach {match value} [regexp -all -inline {values\s*\(\s*"([-0-9.eE+]+)"} $group] {
+                lappend values [expr {$value * $scale}]
+            }
         }
+        if {![llength $values]} {
+            return 0.0
+        }
+        lappend bounds [tcl::mathfunc::$pick {*}$values]
     }
-    return $latency
+    return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2}]
 }
 
 # Latest or earliest arrival of core_clk at one pin and corner, in ps. The
