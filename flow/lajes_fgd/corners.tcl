@@ -167,3 +167,19 @@ proc report_clock_trees {stage corners} {
     }
     report_clock_branches $stage $corners
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The flow's dont-use list (*xp*) also keeps out the kit's hold buffers
+# HB1xp67 to HB4xp67, so a hold repair would use BUFx2 (14.4 ps at FF)
+# where HB4xp67 gives 42.1 ps. They are allowed for the repair only, so
+# that no other step sizes a data path with them. The partition's stages do
+# the same (run r64: 914 fewer placed cells in the partition).
+proc repair_hold {args} {
+    set hold_buffers [get_lib_cells */HB*xp67_*]
+    unset_dont_use $hold_buffers
+    repair_timing -hold {*}$args
+    set_dont_use $hold_buffers
+}

@@ -347,7 +347,7 @@ report_stage_timing 6_cts_tree
 unset_case_analysis [get_ports $scan_enable_port]
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_percent
 
 set_case_analysis 0 [get_ports $scan_enable_port]
 

@@ -124,7 +124,7 @@ set eco_ingress_margin 30
 set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$eco_ingress_margin}] $ingress_ports
 
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $ingress_ports

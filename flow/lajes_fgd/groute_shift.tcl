@@ -56,7 +56,7 @@ repair_electrical 1
 # 20 ps before the edge; the SDC's value is set back afterwards.
 set ingress_ports [get_ports {ing_data[*] ing_valid ing_sof ing_cfg}]
 set_input_delay {*}[at_mean_arrival scan_clk] -min -20 $ingress_ports
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $ingress_ports
 detailed_placement
 

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Sourced by groute_shift.tcl on the global routes and by eco.tcl on the
-# extracted routes. Needs the typical corner loaded.
+# extracted routes, which need the typical corner loaded, and by
+# vt_swap.tcl for scene_slew.
 
 # Sign-off limits the slew at clock pins to 60 ps at TT (r41: 69.2 ps on 15
 # staging and status flops). The slew there comes from the wire, not the
@@ -14,8 +15,9 @@
 # driver gets a repeater of the tree's cell at that centre. Its sinks then
 # come a repeater later, which the hold repair after it sees.
 
-proc typical_slew {pin} {
-    array set keys {-scenes typical}
+# Worst slew at a pin in one corner, in ps
+proc scene_slew {pin scene} {
+    array set keys [list -scenes $scene]
     set scenes [sta::parse_scenes_or_all keys]
     set worst 0.0
     foreach vertex [$pin vertices] {
@@ -24,6 +26,10 @@ proc typical_slew {pin} {
         }
     }
     return $worst
+}
+
+proc typical_slew {pin} {
+    return [scene_slew $pin typical]
 }
 
 # Groups of {iterm x y} by single link within the given distance

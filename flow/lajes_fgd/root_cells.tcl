@@ -6,13 +6,23 @@
 # root, and by cts.tcl, which moves them where the tree builder puts the
 # gates.
 
-proc driver_inst {iterm} {
+# The cell that drives an instance pin's net, or "" for a net that a port
+# or nothing drives
+proc iterm_driver {iterm} {
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} {
             return [$other getInst]
         }
     }
-    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+    return ""
+}
+
+proc driver_inst {iterm} {
+    set driver [iterm_driver $iterm]
+    if {$driver eq ""} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+    }
+    return $driver
 }
 
 # The kit's scan flop has only QN, so an inverter may stand between an

@@ -70,7 +70,7 @@ $(TOP_BUILD)/signature/place: FORCE
 	    constraints/lajes_fgd_func.sdc $(FRAMER_LEF))
 
 $(TOP_BUILD)/signature/cts: FORCE
-	$(call signature,$(TOP_FLOW)/cts_probe.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/root_cells.tcl $(TOP_LATE) $(FRAMER_LEF))
+	$(call signature,$(TOP_FLOW)/cts_probe.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/root_cells.tcl $(TOP_LATE) $(FRAMER_FILES))
 
 $(TOP_BUILD)/signature/groute: FORCE
 	$(call signature,$(TOP_FLOW)/groute.tcl $(TOP_LATE) $(FRAMER_LEF))
@@ -88,7 +88,7 @@ $(TOP_BUILD)/signature/eco: FORCE
 
 $(TOP_BUILD)/signature/vt: FORCE
 	$(call signature,$(TOP_FLOW)/vt_swap_probe.tcl $(TOP_FLOW)/vt_swap.tcl $(TOP_FLOW)/routed_rc.tcl \
-	    $(TOP_LATE) $(FRAMER_LIBS))
+	    $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/root_cells.tcl $(TOP_LATE) $(FRAMER_LIBS))
 
 $(TOP_BUILD)/signature/abstract: FORCE
 	$(call signature,$(TOP_FLOW)/views.tcl $(TOP_LATE) $(FRAMER_LIBS))

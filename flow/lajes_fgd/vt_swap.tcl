@@ -20,6 +20,8 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(DESIGN_SETTINGS)
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/root_cells.tcl
 
 read_db $build_dir/7_eco.odb
 set block     [ord::get_db_block]
@@ -116,25 +118,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # of each partition input over 90 ps at SS goes to its LVT twin.
 set vt_partition_slew 90.0
 
-proc slow_slew {pin} {
-    array set keys {-scenes slow}
-    set scenes [sta::parse_scenes_or_all keys]
-    set worst 0.0
-    foreach vertex [$pin vertices] {
-        foreach edge {rise fall} {
-            set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
-        }
-    }
-    return $worst
-}
-
 set slow_inputs {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fgd_framer"} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         set pin  [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set slew [slow_slew $pin]
+        set slew [scene_slew $pin slow]
         if {$slew > $vt_partition_slew} {
             lappend slow_inputs [list $iterm $pin $slew]
         }
@@ -143,12 +133,7 @@ foreach inst [$block getInsts] {
 puts "Vt swap: [llength $slow_inputs] partition inputs over $vt_partition_slew ps at SS"
 foreach entry $slow_inputs {
     lassign $entry iterm pin slew
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-            set driver [$other getInst]
-        }
-    }
+    set driver [iterm_driver $iterm]
     set twin ""
     if {$driver ne "" && ![$driver isDoNotTouch] && ![[$driver getMaster] isSequential]} {
         set twin [lvt_twin [[$driver getMaster] getName]]
@@ -159,7 +144,7 @@ foreach entry $slow_inputs {
     }
     $driver swapMaster $twin
     dict set swapped [$driver getName] [$twin getName]
-    puts "Vt swap: [get_full_name $pin] from $slew to [slow_slew $pin] ps, [$driver getName] to [$twin getName]"
+    puts "Vt swap: [get_full_name $pin] from $slew to [scene_slew $pin slow] ps, [$driver getName] to [$twin getName]"
 }
 
 set file [open $swap_file w]
