@@ -123,8 +123,12 @@ set ingress_ports [get_ports {ing_data[*] ing_valid ing_sof ing_cfg scan_in[*]}]
 set eco_ingress_margin 30
 set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$eco_ingress_margin}] $ingress_ports
 
+# The hold buffers alone left the ingress ports 26.3 ps short of this
+# margin (RSZ-0064 after 53 buffers, r69), where BUFx2 had closed it (r57),
+# so a second pass with BUFx2 repairs what they leave.
 unset_case_analysis [get_ports $scan_enable_port]
 repair_hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $scan_enable_port]
 
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $ingress_ports
