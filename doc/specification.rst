@@ -351,7 +351,10 @@ the row beside it there (run r52).
 
 Every sink, top flops and partition flops alike, is balanced to one target
 insertion delay of about 450 ps. The partition's own insertion delay is taken
-from its timing view and counts towards that target. The SRAM clock pins are
+from its timing view and counts towards that target, at the midpoint of the
+view's minimum and maximum clock tree path (174.7 ps at SS for the r34
+partition, whose flops the view spans from 148.4 to 201.1 ps), so that the
+partition's flops straddle the target as the top's do. The SRAM clock pins are
 connected to their column's register tree after the tree is built, because
 the tree builder otherwise puts all macros on a separate tree that arrives
 well before the flops. The estimate for the far partitions is given below.
