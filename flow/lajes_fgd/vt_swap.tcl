@@ -30,6 +30,16 @@ set swap_file $report_dir/7_vt.swaps.txt
 # Setup margin at SS that each path is brought to, in ps
 set vt_setup_margin 5.0
 
+# Flat timing counts the port budgets from the register nearest the mean
+# arrival of every register, partition flops included, which at SS lies
+# later than the top's own: 552.8 against 540.7 ps for the ingress ports
+# (r69), where flat timing read -3.9 ps on a path that the top read at
+# +8.2 ps. Paths from the ingress ports and scan inputs, whose hold repair
+# also asks more for flat timing (eco.tcl), are brought to the margin plus
+# that offset, rounded up.
+set vt_flat_offset 15.0
+set vt_input_ports [get_ports {ing_data[*] ing_valid ing_sof ing_cfg scan_in[*]}]
+
 proc lvt_twin {master_name} {
     if {![regexp {^(.*)_R$} $master_name -> base]} {
         return ""
@@ -82,8 +92,10 @@ set swapped [dict create]
 for {set pass 1} {$pass <= 4} {incr pass} {
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
         -endpoint_path_count 1 -slack_max $vt_setup_margin]
+    set input_paths [find_timing_paths -from $vt_input_ports -path_delay max -corner slow \
+        -group_path_count 500 -endpoint_path_count 1 -slack_max [expr {$vt_setup_margin + $vt_flat_offset}]]
     set count 0
-    foreach path $paths {
+    foreach path [concat $paths $input_paths] {
         foreach point [get_property $path points] {
             # a path's ports have no cell to swap
             set pin  [get_property $point pin]
@@ -102,7 +114,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         }
     }
     set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-    puts "Vt swap: pass $pass, [llength $paths] paths under $vt_setup_margin ps (worst $worst ps), $count cells swapped"
+    puts "Vt swap: pass $pass, [llength $paths] paths under $vt_setup_margin ps (worst $worst ps) and [llength $input_paths] from the ingress and scan inputs under [expr {$vt_setup_margin + $vt_flat_offset}] ps, $count cells swapped"
     if {$count == 0} {
         break
     }
