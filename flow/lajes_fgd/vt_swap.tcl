@@ -89,13 +89,13 @@ report_stage_timing 7_vt_before
 # ----------------------------------------------------------------------------
 
 set swapped [dict create]
-for {set pass 1} {$pass <= 4} {incr pass} {
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
-        -endpoint_path_count 1 -slack_max $vt_setup_margin]
-    set input_paths [find_timing_paths -from $vt_input_ports -path_delay max -corner slow \
-        -group_path_count 500 -endpoint_path_count 1 -slack_max [expr {$vt_setup_margin + $vt_flat_offset}]]
+
+# Swaps every RVT combinational cell on the paths to its LVT twin; returns
+# the count. A path list is used before the next search, which frees it.
+proc swap_path_cells {paths} {
+    global block swapped
     set count 0
-    foreach path [concat $paths $input_paths] {
+    foreach path $paths {
         foreach point [get_property $path points] {
             # a path's ports have no cell to swap
             set pin  [get_property $point pin]
@@ -113,8 +113,21 @@ for {set pass 1} {$pass <= 4} {incr pass} {
             incr count
         }
     }
-    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-    puts "Vt swap: pass $pass, [llength $paths] paths under $vt_setup_margin ps (worst $worst ps) and [llength $input_paths] from the ingress and scan inputs under [expr {$vt_setup_margin + $vt_flat_offset}] ps, $count cells swapped"
+    return $count
+}
+
+set vt_input_margin [expr {$vt_setup_margin + $vt_flat_offset}]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
+        -endpoint_path_count 1 -slack_max $vt_setup_margin]
+    set path_count [llength $paths]
+    set worst [expr {$path_count ? [get_property [lindex $paths 0] slack] : "none"}]
+    set count [swap_path_cells $paths]
+    set paths [find_timing_paths -from $vt_input_ports -path_delay max -corner slow \
+        -group_path_count 500 -endpoint_path_count 1 -slack_max $vt_input_margin]
+    set input_count [llength $paths]
+    incr count [swap_path_cells $paths]
+    puts "Vt swap: pass $pass, $path_count paths under $vt_setup_margin ps (worst $worst ps) and $input_count from the ingress and scan inputs under $vt_input_margin ps, $count cells swapped"
     if {$count == 0} {
         break
     }
