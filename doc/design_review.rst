@@ -192,7 +192,11 @@ not exist yet is marked planned.
        partition at FIFO_DEPTH 8 (15,659 placed cells, about 166,400 in
        all) and ran the top testbench at 8 and 10: its ``scan`` test fails
        at both depths (8 and 24 words before the test-mode underflow, 34
-       required). FIFO_DEPTH stays at 12; the excess over 170,000 is open
+       required). FIFO_DEPTH stays at 12; the excess over 170,000 is open.
+       Trials with the kit's ``HB4xp67`` hold buffer: the partition routes
+       to 17,443 cells (r64); the top's own repairs with it route to 36,421
+       top cells, 183,277 in all, with flat setup 3.9 ps short at SS
+       (r69); neither is in the design (r68, r70)
    * - R12
      - The router estimate put all 1,920 broadcast nets on M6 with LVT flops,
        but M6 holds about 1,000 tracks at the centre cut, and RVT flops give

@@ -945,6 +945,15 @@ keeps every weak cell out, the kit's hold buffers included. Allowed to use
 routes to 17,443 placed cells, 914 fewer (run r64), and passes every
 sign-off check but the comparison with the recorded figures (run r66).
 Across both levels that would give about 178,500 placed cells (estimate).
+The top on that partition's views misses setup at its ``scan_out`` ports
+(run r68), because the partition's budget for ``scan_out`` (section 8.2)
+does not see the top's route to them and the hold repair put a hold
+buffer on that path. With a budget taken from the top's port and route
+(720 ps) the partition routes to 17,461 cells but misses hold by 9.4 ps
+after routing (run r70). The top's own hold repairs with ``HB4xp67``
+route it to 36,421 cells (41,940), 183,277 in all, but flat timing then
+misses functional setup at SS by 3.9 ps at three ingress registers
+(run r69). None of these is in the design yet.
 
 10. Verification and sign-off
 =============================

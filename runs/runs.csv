@@ -65,3 +65,7 @@ r64,4704f28,fgd_framer,final,83.9,0.0,1.0,,0,17443,2796.8,"hold repair trial on 
 r65,b2d3988,lajes_fgd,clock,,,,,,,,"make check-skew-fgd_framer check-skew-lajes_fgd on r34 and r60 with their SPEF, now at SS and at FF and with the top's port-register groups: top ingress 1027 flops 14.1 ps SS 12.4 ps FF and ready and status 28 flops 12.5 ps SS 17.8 ps FF from the level mean (502.4 and 295.8 ps) against 25 ps; partition staging input 7.6/5.5 ps and transmit output 7.7/8.5 ps; core_clk insertion 585.7 ps top 240.5 ps partition at SS; every item passes; check-skew-selftest passes both cases (a first run of the new top case stopped after its first table with no error line while the script was being edited; run again it passed)"
 r66,4704f28,fgd_framer,signoff,84.3,,,0,0,17443,2796.8,"whole signoff run without --record on the r64 trial partition (HB4xp67 hold buffers; branch hold-buffer, not on main): 26 checks pass (lvs, electrical, slack, drc, clocks, gatesim, mutants, coverage and the rest); record fails on the figures the trial moves: power 6.90 mW (7.07 recorded), setup 84.3 ps (106.7), wire length 85646 um (87427); SIGNOFF FAIL on record only; record runs/r64_fgd_framer_hold_buffers.rst"
 r67,b438be4,lajes_fgd,signoff,17.3,0.0,5.6,0,0,41940,5428.8,"make signoff from a clean checkout of b438be4 (fresh clone /var/cache/clean-signoff3 and empty build folder; started 20:06, ended 02:14 with 11 steps passed and 0 failed): fgd_framer_layout PASS 3944 s; fgd_framer_signoff SIGNOFF PASS 2473 s; lajes_fgd_layout PASS 11946 s; floorplan and clock_tree PASS; the four flat-timing sessions CHECK PASS with r62 figures (skew 97.2 ps SS 71.7 ps FF); partition netlist and DEF byte-identical to r34; top netlist and DEF byte-identical to r60, SPEF identical but its date line and GDS identical but its record dates; reroute 10424 1852 1494 19 0 violations and the same 18 Vt swaps; flat self-test slvt scan_shift four_state handoff PASS; lajes_fgd_signoff SIGNOFF PASS in 6152 s (29 checks; setup +17.3 ps hold +5.6 ps power 228.7 mW; record 19 of 19 within 2% of r61); record runs/r67_make_signoff_clean.rst"
+r68,573d005,lajes_fgd,cts,-53.5,-131.1,0.2,,,,,"top on the r64 hold-buffer partition views with HB*xp67 allowed in the top's hold repairs and the midpoint tree balance (branch hb-mid, not on main; build /var/cache/lajes-hbmid): rebuilt from synthesis since the partition abstract's obstructions differ; stopped at the start of groute: core_clk setup -53.5 ps tns -131.1 ps at cts on the functional scan_out port paths of partitions 7 0 1 6 (r60 +13.2 ps, r63 +3.9 ps); the view's scan_out[0] clock-to-output grew from 321.6/322.2 ps to 380.7/401.8 ps at SS because the partition's hold repair put HB4xp67 hold4303 (114.4 ps at SS) where r34 has BUFx2 hold4824 (34.0 ps), unseen by the partition's 320 ps scan_out budget (427 ps of slack); the partition's signoff --record run beside it was stopped after coverage with every item passed so far; record runs/r68_lajes_fgd_hold_buffer_views.rst"
+r70,c4660b9,fgd_framer,final,50.2,0.0,-9.4,,0,17461,,"partition trial on branch part-hb (not on main) from a copy of the r34 build, placement to views: HB*xp67 allowed in the hold repairs (as r64) and the scan_out output budget 720 ps (was 320) from the top's 470 ps port budget and 250 ps route; routed with 0 violations to 17461 placed cells taps and fill aside (3342 HB4xp67 and 419 BUFx2); scan_out[0] path has no hold buffer and the slow view's clock-to-output is 296.9 ps (r34 321.6 ps r64 380.7 ps); flow setup +50.2 ps (binds at scan_out[1]); hold -9.4 ps at FF after extraction on FIFO-entry scan inputs fed from the gearbox (five listed, all failing), about 21 ps lost from the global route's 12 ps margin; no sign-off run; not usable: needs a post-route hold repair or a larger route margin; record runs/r70_fgd_framer_scan_out_budget.rst"
+r69,ded2d9c,lajes_fgd,final,7.7,0.0,6.5,,0,36421,5139.6,"top rebuilt from placement on branch top-hb (not on main) on the r34 partition, build /var/cache/lajes-tophb: HB*xp67 allowed in every hold repair of the top (repair_hold), the tree balance at the midpoint of the view's tree paths (174.7 ps SS), a BUFx2 pass after the hold-buffer pass in eco.tcl (the hold buffers alone left the ingress ports 26.3 ps short, RSZ-0064 after 53 buffers); placement byte-identical to r60; hold buffers at cts 2198 (5070) and at groute 1019 and 18 (1830 and 20); groute setup -5.0 ps on the functional scan_out paths, +22.3 ps after extraction; reroute 10035 1728 1320 11 4 4 0; 24 Vt swaps; flow setup +7.7 ps hold +6.5 ps; 4792 BUFx2 RVT and 3665 HB4xp67 (14026 BUFx2); 36421 top placed cells (41940), 183277 in all; core_clk 466.3 to 545.3 ps SS 272.8 to 333.8 ps FF; router paths +344.3 +353.7 ps; own checks: flat skew 81.6 ps SS 62.3 ps FF (97.2 and 71.7) and hold pass, but flat functional setup at SS -3.9 ps TNS -6.3 ps at ingress_data[533] [524] [520] (hold buffers slower at SS); clock tree, floorplan, SLVT 0%, scan shift 16 chains, four-state pass; not taken; record runs/r69_lajes_fgd_hold_buffers.rst"
+r72,ded2d9c,lajes_fgd,flat,2.9,,0.3,,,,,"probe on r69: the 15 HB4xp67 RVT cells on the ingress paths of the flat setup report renamed to their LVT twins in a copy of the netlist (r69 SPEF), flat timing func SS and FF: setup +2.9 ps at SS (-3.9), hold +12.6 ps SS +0.3 ps FF unchanged (worst inside the partitions); the top's own analysis reads that register at +8.2 ps from a reference at 540.7 ps where flat reads -3.9 ps from 552.8 ps; record runs/r69_lajes_fgd_hold_buffers.rst"
