@@ -2,9 +2,9 @@
 .. r68_lajes_fgd_hold_buffer_views.rst : the top on the hold-buffer partition
 .. ===========================================================================
 
-=====================================================================
+======================================================================
 Run r68: lajes_fgd on the Views of the Hold-Buffer Partition (stopped)
-=====================================================================
+======================================================================
 
 1. Cause
 ========

@@ -222,3 +222,88 @@ flat timing reads -3.9 ps from one at 552.8 ps: the flat reference, the
 register nearest the mean arrival of every register, partition flops
 included, lies 12.1 ps later, so a path that the Vt stage leaves at its
 5 ps margin falls short in flat timing.
+
+7. Sign-off on r69 (run r71)
+============================
+
+``signoff run signoff/lajes_fgd.toml -j 8 --record`` on r69, 06:58 to
+07:55, in the worktree of branch ``top-hb``::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 3379 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail fgd_framer: no run of its own has judged this GDS
+    SIGNOFF FAIL lajes_fgd (not signed off): 28 passed; failed: levels
+
+Figures: setup +8.2 ps, hold +6.5 ps, power 170.7 mW (228.7 mW in r61),
+cell area 5,139.6 um2, wire length 648,230 um. The levels item looks for
+the partition's own sign-off run under the build folder, and the copied
+build held the partition's database but not its run. With the clean
+rebuild's partition run (r67, SIGNOFF PASS on the same GDS) copied in,
+``signoff run --only levels`` passes that item (a partial run, not a
+sign-off). The recorded figures were not kept, since r69 is not taken.
+
+8. The Vt stage held to flat timing's reference (run r73)
+=========================================================
+
+Branch ``top-hb2`` (commits 83f02ca and 5112c4a; not on main): the Vt stage
+brings the paths from the ingress ports and scan inputs to its 5 ps margin
+plus the 12.1 ps by which flat timing's reference lies later at SS,
+rounded up to 15 ps, so 20 ps, as it brings every path to 5 ps. A first
+start crashed in ``get_property`` because the second path search freed
+the first's paths; each list is now used before the next search. On a copy
+of the r69 build (``/var/cache/lajes-tophb2``) the Vt, final and abstract
+stages ran again, 07:42 to 07:52::
+
+    Vt swap: pass 1, 6 paths under 5.0 ps (worst -0.125344 ps) and 13 from
+      the ingress and scan inputs under 20.0 ps, 72 cells swapped
+    Vt swap: u_framer0/cfg_group_id[15] from 91.366 to 80.91 ps,
+      place14592 to BUFx5_ASAP7_75t_L
+    Vt swap: 73 cells listed in build/lajes_fgd/reports/7_vt.swaps.txt
+
+Flow setup +20.2 ps, hold +6.5 ps, with no route change. ``make -k
+check-flat-timing check-skew-lajes_fgd check-scan`` then passed every
+item:
+
+.. list-table:: Flat timing on r73
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+     - core_clk skew
+   * - Functional, SS
+     - +8.7 ps
+     - +12.6 ps
+     - 81.6 ps
+   * - Functional, FF
+     - met
+     - +0.3 ps
+     - 62.3 ps
+   * - Shift, SS
+     - met
+     - +12.6 ps
+     -
+   * - Shift, FF
+     - met
+     - +0.3 ps
+     -
+
+The clock-tree check at SS and FF and the scan shift trace (16 chains,
+35,288 flops) pass as well. The whole sign-off run on r73
+(``signoff run signoff/lajes_fgd.toml -j 8 --record``, with the r67
+partition run in the build folder) was started at 07:58 and had not ended
+when this record was written; nothing from it is claimed here.
+
+9. Outcome
+==========
+
+The hold buffers take 5,519 cells from the top (183,277 in all against
+188,796), 58 mW from sign-off's power estimate (r71), and with the midpoint
+balance 15.6 ps from the flat core_clk skew at SS. On r73, a Vt stage that
+sees flat timing's reference, flat timing passes every item. Taking it
+needs its whole sign-off run to pass and ``make signoff`` from a clean
+checkout of the branch. The partition's own share (about 7,300 cells over
+eight copies) needs a post-route hold repair in its flow (r70).

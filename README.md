@@ -29,9 +29,11 @@ and the stages after it run again on a copy of the r57 build with the flow
 of commit e00016d, and r61 the whole `signoff run signoff/lajes_fgd.toml` on
 it, with the own checks. Run r62 is flat timing on r60 with skew taken
 within each analysis (commit b438be4), and r67 `make signoff` from a clean
-checkout of b438be4, which rebuilt r60 exactly. The partition's figures come from
-r34, its sign-off from r35, r50 and r57, whose clean rebuild gave the same
-figures.
+checkout of b438be4, which rebuilt r60 exactly. The partition's figures
+come from r34, its sign-off from r35, r50 and r57, whose clean rebuild gave
+the same figures. Runs r68 to r72 are trials on branches that are not
+merged (`top-hb`, `part-hb`, `hb-mid`); no flow, constraint or RTL file on
+main changed after b438be4.
 CI of commit 708e7bf (`.ci/run` from a clean clone with an empty HOME): 7
 passed, 0 failed, in 11 minutes.
 
@@ -74,19 +76,43 @@ read 173.6 ps and 115.6 ps and is still listed as the OCV spread. Insertion
 is 585.7 ps at most, within 595 ps. A tree balance that counts each
 partition at the midpoint of its view's tree paths instead of the maximum
 gained about 18 ps of skew on placement estimates (r63, a trial of the
-clock tree stage alone, not taken).
+clock tree stage alone), and on the routed top of trial r69 flat skew is
+81.6 ps at SS and 62.3 ps at FF; it is not on main, since that top
+(r69, r73 below) is not signed off yet.
 
 Open, in `signoff/pending` with its figure, from the project's own checks:
 
 * the placed total, 188,796 against about 170,000. The partition at
   FIFO_DEPTH 8 routes to 15,659 cells (about 166,400 in all), but the top
   testbench's scan test fails at depths 8 and 10 (r58), so FIFO_DEPTH stays
-  at 12. A hold repair allowed to use the kit's `HB4xp67` hold buffer, which
-  the dont-use list keeps out, routes the partition to 17,443 cells, 914
-  fewer, with setup +83.9 ps and hold +1.0 ps (r64, not taken); its
-  sign-off run passes every check but the comparison with the recorded
-  figures (r66). With the top done the same way the total would be about
-  178,500 by estimate.
+  at 12. Most of the excess is hold buffers: the flow's dont-use list keeps
+  out the kit's `HB4xp67` hold buffer, which gives about three times the
+  delay of `BUFx2` at FF. Three trials with it, on branches not merged:
+  * the top on the hold-buffer partition of r64 (r68, stopped at the clock
+    tree stage): the partition's hold repair had put an `HB4xp67` on its
+    `scan_out[0]` path, whose 320 ps budget leaves 427 ps of slack in the
+    partition while the top's path from it to its `scan_out` port 1,000 to
+    1,750 um away had none (-53.5 ps);
+  * the partition with the hold buffers and a `scan_out` budget of 720 ps
+    derived from the top's port and route (r70, branch `part-hb`): 17,461
+    placed cells and no hold buffer on `scan_out[0]`, but hold fails by
+    9.4 ps at FF after routing, where its flow has no post-route repair;
+  * the top with the hold buffers in its own repairs and the tree balance
+    at the midpoint of the partition view's tree paths, on the r34
+    partition (r69, branch `top-hb`): 36,421 top cells (41,940), 183,277
+    in all; flat core_clk skew 81.6 ps at SS (97.2 ps), 62.3 ps at FF; but
+    flat timing fails functional setup at SS by 3.9 ps at three ingress
+    registers, whose hold buffers (sized at FF, where flat timing's
+    reference is earlier than the top's) are slower at SS than `BUFx2` for
+    the same hold, and at SS flat timing's reference is later. Its top
+    sign-off run (r71) passed 28 checks and failed `levels` only because
+    the copied build lacked the partition's own run. A Vt stage that holds
+    the paths from the ingress ports and scan inputs to flat timing's later
+    reference (15 ps more margin) swaps 73 cells (branch `top-hb2`, r73):
+    flow setup +20.2 ps, and flat timing passes every item in all four
+    sessions (functional setup +8.7 ps at SS, hold +12.6 and +0.3 ps at SS
+    and FF, skew 81.6 and 62.3 ps). Its whole sign-off run had not ended
+    when this page was written, so r73 is not signed off and not on main.
 
 `make signoff` from a clean checkout of b438be4 (r67) rebuilt both levels
 with the current flow: the partition's netlist and DEF are byte-identical to
@@ -121,7 +147,7 @@ changes need a reason from a report, a review or a failing test.
 | Top sign-off | **Signed off**: SIGNOFF PASS on the r60 database (whole run r61, 29 checks passed): setup +17.3 ps at SS, hold +5.6 ps at FF, drc, lvs, electrical, clocks, power, ir, bench, coverage, mutants, gatesim, equiv pass; the clean rebuild before the slew swap (r57) failed only electrical |
 | `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (the top's sign-off on one partition input's slew, since closed in r60, and flat timing on core_clk skew, since judged within each analysis). From a clean checkout of b438be4 (r67): 11 steps passed, 0 failed, both sign-off runs SIGNOFF PASS, and the top rebuilds r60 byte for byte. On r60 (r61, r62, run by make step by step): flat timing passes in both modes at SS and FF, SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
 | Hand-off views (`make handoff`) | Built from r57's partition and from r60, with a manifest (r61) |
-| Size against about 170,000 placed cells | Open: 188,796 (r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the kit's HB4xp67 hold buffer saves 914 cells a routed partition (r64, trial) |
+| Size against about 170,000 placed cells | Open: 188,796 (r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the kit's HB4xp67 hold buffer saves 914 cells a routed partition (r64, trial) and 5,519 at the top (r69, trial: 183,277 in all, flat setup -3.9 ps at SS); the partition needs a scan_out budget from the top's path (r68) and a post-route hold repair (r70) to take it |
 | Post-route closure | `eco.tcl` repairs on the extracted routes, with 30 ps more hold asked of the ingress ports and scan inputs, and routes every net again from its guides (r48, r52, r54, r57); `vt_swap.tcl` then closes setup and the slew at partition inputs by RVT-to-LVT swaps in place (r52, r54, r60) |
 
 ## Targets and measured figures
