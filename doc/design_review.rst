@@ -196,7 +196,8 @@ not exist yet is marked planned.
        Trials with the kit's ``HB4xp67`` hold buffer: the partition routes
        to 17,443 cells (r64); the top's own repairs with it route to 36,421
        top cells, 183,277 in all, with flat setup 3.9 ps short at SS
-       (r69); neither is in the design (r68, r70)
+       (r69) and +8.7 ps once the Vt stage sees flat timing's reference
+       (r73, not signed off); none is in the design (r68, r70)
    * - R12
      - The router estimate put all 1,920 broadcast nets on M6 with LVT flops,
        but M6 holds about 1,000 tracks at the centre cut, and RVT flops give

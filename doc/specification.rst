@@ -953,7 +953,9 @@ buffer on that path. With a budget taken from the top's port and route
 after routing (run r70). The top's own hold repairs with ``HB4xp67``
 route it to 36,421 cells (41,940), 183,277 in all, but flat timing then
 misses functional setup at SS by 3.9 ps at three ingress registers
-(run r69). None of these is in the design yet.
+(run r69), which a Vt stage held to flat timing's later reference closes
+(run r73, flat setup +8.7 ps). None of these is signed off or in the
+design yet.
 
 10. Verification and sign-off
 =============================
