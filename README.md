@@ -31,9 +31,9 @@ it, with the own checks. Run r62 is flat timing on r60 with skew taken
 within each analysis (commit b438be4), and r67 `make signoff` from a clean
 checkout of b438be4, which rebuilt r60 exactly. The partition's figures
 come from r34, its sign-off from r35, r50 and r57, whose clean rebuild gave
-the same figures. Runs r68 to r72 are trials on branches that are not
-merged (`top-hb`, `part-hb`, `hb-mid`); no flow, constraint or RTL file on
-main changed after b438be4.
+the same figures. Runs r68 to r73 are trials on branches that are not
+merged (`hb-mid`, `part-hb`, `top-hb`, `top-hb2`); no flow, constraint or
+RTL file on main changed after b438be4.
 CI of commit 708e7bf (`.ci/run` from a clean clone with an empty HOME): 7
 passed, 0 failed, in 11 minutes.
 
@@ -147,7 +147,7 @@ changes need a reason from a report, a review or a failing test.
 | Top sign-off | **Signed off**: SIGNOFF PASS on the r60 database (whole run r61, 29 checks passed): setup +17.3 ps at SS, hold +5.6 ps at FF, drc, lvs, electrical, clocks, power, ir, bench, coverage, mutants, gatesim, equiv pass; the clean rebuild before the slew swap (r57) failed only electrical |
 | `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (the top's sign-off on one partition input's slew, since closed in r60, and flat timing on core_clk skew, since judged within each analysis). From a clean checkout of b438be4 (r67): 11 steps passed, 0 failed, both sign-off runs SIGNOFF PASS, and the top rebuilds r60 byte for byte. On r60 (r61, r62, run by make step by step): flat timing passes in both modes at SS and FF, SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
 | Hand-off views (`make handoff`) | Built from r57's partition and from r60, with a manifest (r61) |
-| Size against about 170,000 placed cells | Open: 188,796 (r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the kit's HB4xp67 hold buffer saves 914 cells a routed partition (r64, trial) and 5,519 at the top (r69, trial: 183,277 in all, flat setup -3.9 ps at SS); the partition needs a scan_out budget from the top's path (r68) and a post-route hold repair (r70) to take it |
+| Size against about 170,000 placed cells | Open: 188,796 (r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the kit's HB4xp67 hold buffer saves 914 cells a routed partition (r64, trial) and 5,519 at the top (r69, trial: 183,277 in all, flat setup -3.9 ps at SS, +8.7 ps with the Vt stage of r73, not yet signed off); the partition needs a scan_out budget from the top's path (r68) and a post-route hold repair (r70) to take it |
 | Post-route closure | `eco.tcl` repairs on the extracted routes, with 30 ps more hold asked of the ingress ports and scan inputs, and routes every net again from its guides (r48, r52, r54, r57); `vt_swap.tcl` then closes setup and the slew at partition inputs by RVT-to-LVT swaps in place (r52, r54, r60) |
 
 ## Targets and measured figures
