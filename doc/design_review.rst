@@ -197,7 +197,8 @@ not exist yet is marked planned.
        to 17,443 cells (r64); the top's own repairs with it route to 36,421
        top cells, 183,277 in all, with flat setup 3.9 ps short at SS
        (r69) and +8.7 ps once the Vt stage sees flat timing's reference
-       (r73, not signed off); none is in the design (r68, r70)
+       (r73, signed off in r74, in the design since); the partition's
+       trials are not (r68, r70)
    * - R12
      - The router estimate put all 1,920 broadcast nets on M6 with LVT flops,
        but M6 holds about 1,000 tracks at the centre cut, and RVT flops give

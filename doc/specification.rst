@@ -957,8 +957,9 @@ after routing (run r70). The top's own hold repairs with ``HB4xp67``
 route it to 36,421 cells (41,940), 183,277 in all, but flat timing then
 misses functional setup at SS by 3.9 ps at three ingress registers
 (run r69), which a Vt stage held to flat timing's later reference closes
-(run r73, flat setup +8.7 ps). None of these is signed off or in the
-design yet.
+(run r73, flat setup +8.7 ps). The top's part is in the design since r73
+and signed off in run r74, so the total is 8 x 18,357 + 36,421 = 183,277
+placed cells. The partition's part is not in the design.
 
 10. Verification and sign-off
 =============================

@@ -237,8 +237,10 @@ included, lies 12.1 ps later, so a path that the Vt stage leaves at its
             fail fgd_framer: no run of its own has judged this GDS
     SIGNOFF FAIL lajes_fgd (not signed off): 28 passed; failed: levels
 
-Figures: setup +8.2 ps, hold +6.5 ps, power 170.7 mW (228.7 mW in r61),
-cell area 5,139.6 um2, wire length 648,230 um. The levels item looks for
+Figures: setup +8.2 ps, hold +6.5 ps, power 170.7 mW, cell area
+5,139.6 um2, wire length 648,230 um. The power leaves out the partitions:
+without their own run each counts only with its view, where r74 counts
+each with the 7.067 mW of its run (8 x 7.067 = 56.5 mW). The levels item looks for
 the partition's own sign-off run under the build folder, and the copied
 build held the partition's database but not its run. With the clean
 rebuild's partition run (r67, SIGNOFF PASS on the same GDS) copied in,
@@ -294,16 +296,29 @@ item:
 The clock-tree check at SS and FF and the scan shift trace (16 chains,
 35,288 flops) pass as well. The whole sign-off run on r73
 (``signoff run signoff/lajes_fgd.toml -j 8 --record``, with the r67
-partition run in the build folder) was started at 07:58 and had not ended
-when this record was written; nothing from it is claimed here.
+partition run in the build folder) is run r74, 07:58 to 08:53::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 2855 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS lajes_fgd: 29 passed; not applicable: frozen, antenna,
+      rebuilt, faults, record
+
+Setup +20.8 ps at SS, hold +6.5 ps at FF, port-register spread 16.7, 14.9
+and 14.8 ps at SS, TT and FF, clock-pin slew 48.9 ps at TT, power
+227.2 mW (228.7 mW in r61), IR drop 1.69% on VDD and 1.37% on VSS; the
+figures are recorded in runs/signoff.csv.
 
 9. Outcome
 ==========
 
 The hold buffers take 5,519 cells from the top (183,277 in all against
-188,796), 58 mW from sign-off's power estimate (r71), and with the midpoint
-balance 15.6 ps from the flat core_clk skew at SS. On r73, a Vt stage that
-sees flat timing's reference, flat timing passes every item. Taking it
-needs its whole sign-off run to pass and ``make signoff`` from a clean
-checkout of the branch. The partition's own share (about 7,300 cells over
-eight copies) needs a post-route hold repair in its flow (r70).
+188,796) and 1.5 mW from sign-off's power estimate (r74 against r61), and
+with the midpoint balance the flat core_clk skew at SS falls by 15.6 ps.
+On r73, whose Vt stage sees flat timing's reference, flat timing passes
+every item and the top signs off (r74), so branch ``top-hb2`` is merged.
+``make signoff`` from a clean checkout of the merged flow has not been
+run. The partition's own share (about 7,300 cells over eight copies) needs
+a post-route hold repair in its flow (r70).

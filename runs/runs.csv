@@ -69,5 +69,6 @@ r68,573d005,lajes_fgd,cts,-53.5,-131.1,0.2,,,,,"top on the r64 hold-buffer parti
 r70,c4660b9,fgd_framer,final,50.2,0.0,-9.4,,0,17461,,"partition trial on branch part-hb (not on main) from a copy of the r34 build, placement to views: HB*xp67 allowed in the hold repairs (as r64) and the scan_out output budget 720 ps (was 320) from the top's 470 ps port budget and 250 ps route; routed with 0 violations to 17461 placed cells taps and fill aside (3342 HB4xp67 and 419 BUFx2); scan_out[0] path has no hold buffer and the slow view's clock-to-output is 296.9 ps (r34 321.6 ps r64 380.7 ps); flow setup +50.2 ps (binds at scan_out[1]); hold -9.4 ps at FF after extraction on FIFO-entry scan inputs fed from the gearbox (five listed, all failing), about 21 ps lost from the global route's 12 ps margin; no sign-off run; not usable: needs a post-route hold repair or a larger route margin; record runs/r70_fgd_framer_scan_out_budget.rst"
 r69,ded2d9c,lajes_fgd,final,7.7,0.0,6.5,,0,36421,5139.6,"top rebuilt from placement on branch top-hb (not on main) on the r34 partition, build /var/cache/lajes-tophb: HB*xp67 allowed in every hold repair of the top (repair_hold), the tree balance at the midpoint of the view's tree paths (174.7 ps SS), a BUFx2 pass after the hold-buffer pass in eco.tcl (the hold buffers alone left the ingress ports 26.3 ps short, RSZ-0064 after 53 buffers); placement byte-identical to r60; hold buffers at cts 2198 (5070) and at groute 1019 and 18 (1830 and 20); groute setup -5.0 ps on the functional scan_out paths, +22.3 ps after extraction; reroute 10035 1728 1320 11 4 4 0; 24 Vt swaps; flow setup +7.7 ps hold +6.5 ps; 4792 BUFx2 RVT and 3665 HB4xp67 (14026 BUFx2); 36421 top placed cells (41940), 183277 in all; core_clk 466.3 to 545.3 ps SS 272.8 to 333.8 ps FF; router paths +344.3 +353.7 ps; own checks: flat skew 81.6 ps SS 62.3 ps FF (97.2 and 71.7) and hold pass, but flat functional setup at SS -3.9 ps TNS -6.3 ps at ingress_data[533] [524] [520] (hold buffers slower at SS); clock tree, floorplan, SLVT 0%, scan shift 16 chains, four-state pass; not taken; record runs/r69_lajes_fgd_hold_buffers.rst"
 r72,ded2d9c,lajes_fgd,flat,2.9,,0.3,,,,,"probe on r69: the 15 HB4xp67 RVT cells on the ingress paths of the flat setup report renamed to their LVT twins in a copy of the netlist (r69 SPEF), flat timing func SS and FF: setup +2.9 ps at SS (-3.9), hold +12.6 ps SS +0.3 ps FF unchanged (worst inside the partitions); the top's own analysis reads that register at +8.2 ps from a reference at 540.7 ps where flat reads -3.9 ps from 552.8 ps; record runs/r69_lajes_fgd_hold_buffers.rst"
-r71,ded2d9c,lajes_fgd,signoff,8.2,,6.5,0,0,36421,5139.6,"whole signoff run -j 8 --record on r69 (branch top-hb): 28 checks pass (slack electrical clocks drc lvs power ir bench coverage mutants gatesim and the rest); levels fails only because the copied build held no partition run of its own (with the r67 partition run copied in, signoff run --only levels passes, a partial run); setup +8.2 ps hold +6.5 ps power 170.7 mW (228.7 in r61) wire 648230 um; recorded figures not kept; record runs/r69_lajes_fgd_hold_buffers.rst"
-r73,5112c4a,lajes_fgd,final,20.2,0.0,6.5,,0,36421,,"Vt stage on a copy of r69 with paths from the ingress ports and scan inputs held to 5 ps plus 15 ps for flat timing's later reference at SS (branch top-hb2, not on main): 73 swaps (24), flow setup +20.2 ps hold +6.5 ps, no route change; flat timing passes all four sessions: func SS setup +8.7 ps hold +12.6 ps skew 81.6 ps, func FF hold +0.3 ps skew 62.3 ps, shift hold +12.6 and +0.3 ps; clock tree and scan shift pass; its whole sign-off run started at 07:58 and had not ended when recorded; record runs/r69_lajes_fgd_hold_buffers.rst"
+r71,ded2d9c,lajes_fgd,signoff,8.2,,6.5,0,0,36421,5139.6,"whole signoff run -j 8 --record on r69 (branch top-hb): 28 checks pass (slack electrical clocks drc lvs power ir bench coverage mutants gatesim and the rest); levels fails only because the copied build held no partition run of its own (with the r67 partition run copied in, signoff run --only levels passes, a partial run); setup +8.2 ps hold +6.5 ps power 170.7 mW (the partitions counted without their own run, 8 x 7.067 mW less than r74) wire 648230 um; recorded figures not kept; record runs/r69_lajes_fgd_hold_buffers.rst"
+r73,5112c4a,lajes_fgd,final,20.2,0.0,6.5,,0,36421,,"Vt stage on a copy of r69 with paths from the ingress ports and scan inputs held to 5 ps plus 15 ps for flat timing's later reference at SS (branch top-hb2, not on main): 73 swaps (24), flow setup +20.2 ps hold +6.5 ps, no route change; flat timing passes all four sessions: func SS setup +8.7 ps hold +12.6 ps skew 81.6 ps, func FF hold +0.3 ps skew 62.3 ps, shift hold +12.6 and +0.3 ps; clock tree and scan shift pass; whole sign-off run r74; record runs/r69_lajes_fgd_hold_buffers.rst"
+r74,5112c4a,lajes_fgd,signoff,20.8,,6.5,0,0,36421,5139.6,"whole signoff run -j 8 --record on r73 (branch top-hb2, merged) with the r67 partition run in the build folder: SIGNOFF PASS, 29 checks, 07:58 to 08:53; setup +20.8 ps SS hold +6.5 ps FF; port skew 16.7 14.9 14.8 ps SS TT FF; clock-pin slew 48.9 ps TT; power 227.2 mW (228.7 in r61); ir 1.69% VDD 1.37% VSS; drc 0; figures recorded in runs/signoff.csv; make handoff rebuilt from r34 and r73; record runs/r69_lajes_fgd_hold_buffers.rst"

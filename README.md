@@ -11,11 +11,11 @@ hardened partition `fgd_framer` each frame one instance.
 
 ![Routed top level](doc/images/lajes_fgd_routed.png)
 
-The routed top level (run r57, M3 and M4 only): eight partitions on the north
+The routed top level (run r69, whose routes r73 keeps; M3 and M4 only): eight partitions on the north
 edge, the staging SRAMs and their columns below them, the router logic's
 wiring around the trunk above the PLL keep-out (black) on the south edge.
 The placement is in `doc/images/lajes_fgd_placed.png` (run r52, the same
-placement in r57), the routed partition in `doc/images/fgd_framer_routed.png`
+placement in r57 and r69), the routed partition in `doc/images/fgd_framer_routed.png`
 (run r34).
 
 ## Status
@@ -31,9 +31,12 @@ it, with the own checks. Run r62 is flat timing on r60 with skew taken
 within each analysis (commit b438be4), and r67 `make signoff` from a clean
 checkout of b438be4, which rebuilt r60 exactly. The partition's figures
 come from r34, its sign-off from r35, r50 and r57, whose clean rebuild gave
-the same figures. Runs r68 to r73 are trials on branches that are not
-merged (`hb-mid`, `part-hb`, `top-hb`, `top-hb2`); no flow, constraint or
-RTL file on main changed after b438be4.
+the same figures. Runs r68 to r73 are trials with the kit's hold buffer;
+r73 (branch `top-hb2`) is merged and r74 is its whole sign-off run. The
+top's flow changed after b438be4 (its hold repairs, the tree balance, the
+post-route repair and the Vt stage), and r73 was built stage by stage on a
+copy of r60's build, whose placement it reproduces byte for byte. A
+clean-checkout `make signoff` of the merged flow has not been run.
 CI of commit 708e7bf (`.ci/run` from a clean clone with an empty HOME): 7
 passed, 0 failed, in 11 minutes.
 
@@ -41,13 +44,14 @@ Both levels are **signed off**:
 
 * the partition `fgd_framer`: SIGNOFF PASS, 26 checks (r35, r50, and the
   clean rebuilds r57 and r67): setup +106.7 ps, hold +0.3 ps, 18,357 placed cells;
-* the top `lajes_fgd`: SIGNOFF PASS, 29 checks, on the database of r60
-  (run r61, 1 h 50 min): setup +17.3 ps at SS, hold +5.6 ps at FF (the
+* the top `lajes_fgd`: SIGNOFF PASS, 29 checks, on the database of r73
+  (run r74, 56 min): setup +20.8 ps at SS, hold +6.5 ps at FF (the
   worst of both modes and three corners), drc 0 violations, lvs,
-  electrical (no pin over a limit), clocks (port-register spread 13.7 ps
-  at SS, 15.9 ps at TT and 17.6 ps at FF; clock-pin slew 49.8 ps at TT),
-  power 228.7 mW, ir 1.71% on VDD and 1.38% on VSS, bench, coverage,
-  mutants, gatesim, equiv and the rest.
+  electrical (no pin over a limit), clocks (port-register spread 16.7 ps
+  at SS, 14.9 ps at TT and 14.8 ps at FF; clock-pin slew 48.9 ps at TT),
+  power 227.2 mW, ir 1.69% on VDD and 1.37% on VSS, bench, coverage,
+  mutants, gatesim, equiv and the rest. Before it, r61 signed off the r60
+  database (setup +17.3 ps, hold +5.6 ps, power 228.7 mW).
 
 `make signoff` from a clean checkout (r57, 1ce2157) ran every step: the
 partition's layout (1 h 27 min) and sign-off (SIGNOFF PASS, 41 min), the
@@ -70,62 +74,51 @@ Flat timing passes every item on r60 (r62). Skew is now taken as the spread
 of arrivals within the early and within the late analysis, without the OCV
 derate, as the specification's timing budget counts OCV apart from skew
 (specification, section 5.1): core_clk skew across top and partitions is
-97.2 ps at SS and 71.7 ps at FF against 100 ps, with 2.8 ps of margin at
-SS. The earlier figure, the derated late maximum less the early minimum,
+97.2 ps at SS and 71.7 ps at FF against 100 ps on r60, with 2.8 ps of
+margin at SS then. The earlier figure, the derated late maximum less the early minimum,
 read 173.6 ps and 115.6 ps and is still listed as the OCV spread. Insertion
 is 585.7 ps at most, within 595 ps. A tree balance that counts each
 partition at the midpoint of its view's tree paths instead of the maximum
 gained about 18 ps of skew on placement estimates (r63, a trial of the
-clock tree stage alone), and on the routed top of trial r69 flat skew is
-81.6 ps at SS and 62.3 ps at FF; it is not on main, since that top
-(r69, r73 below) is not signed off yet.
+clock tree stage alone), and the flow now balances so. On r73 flat timing
+passes every item: core_clk skew 81.6 ps at SS and 62.3 ps at FF (18.4 ps
+of margin), insertion 587.6 ps, functional setup +8.7 ps at SS, hold
++12.6 ps at SS and +0.3 ps at FF in both modes.
 
 Open, in `signoff/pending` with its figure, from the project's own checks:
 
-* the placed total, 188,796 against about 170,000. The partition at
-  FIFO_DEPTH 8 routes to 15,659 cells (about 166,400 in all), but the top
+* the placed total, 183,277 (8 x 18,357 + 36,421, r73) against about
+  170,000. The partition at FIFO_DEPTH 8 routes to 15,659 cells, but the top
   testbench's scan test fails at depths 8 and 10 (r58), so FIFO_DEPTH stays
-  at 12. Most of the excess is hold buffers: the flow's dont-use list keeps
-  out the kit's `HB4xp67` hold buffer, which gives about three times the
-  delay of `BUFx2` at FF. Three trials with it, on branches not merged:
-  * the top on the hold-buffer partition of r64 (r68, stopped at the clock
-    tree stage): the partition's hold repair had put an `HB4xp67` on its
-    `scan_out[0]` path, whose 320 ps budget leaves 427 ps of slack in the
-    partition while the top's path from it to its `scan_out` port 1,000 to
-    1,750 um away had none (-53.5 ps);
-  * the partition with the hold buffers and a `scan_out` budget of 720 ps
-    derived from the top's port and route (r70, branch `part-hb`): 17,461
-    placed cells and no hold buffer on `scan_out[0]`, but hold fails by
-    9.4 ps at FF after routing, where its flow has no post-route repair;
-  * the top with the hold buffers in its own repairs and the tree balance
-    at the midpoint of the partition view's tree paths, on the r34
-    partition (r69, branch `top-hb`): 36,421 top cells (41,940), 183,277
-    in all; flat core_clk skew 81.6 ps at SS (97.2 ps), 62.3 ps at FF; but
-    flat timing fails functional setup at SS by 3.9 ps at three ingress
-    registers, whose hold buffers (sized at FF, where flat timing's
-    reference is earlier than the top's) are slower at SS than `BUFx2` for
-    the same hold, and at SS flat timing's reference is later. Its top
-    sign-off run (r71) passed 28 checks and failed `levels` only because
-    the copied build lacked the partition's own run. A Vt stage that holds
-    the paths from the ingress ports and scan inputs to flat timing's later
-    reference (15 ps more margin) swaps 73 cells (branch `top-hb2`, r73):
-    flow setup +20.2 ps, and flat timing passes every item in all four
-    sessions (functional setup +8.7 ps at SS, hold +12.6 and +0.3 ps at SS
-    and FF, skew 81.6 and 62.3 ps). Its whole sign-off run had not ended
-    when this page was written, so r73 is not signed off and not on main.
+  at 12. Most of the excess is hold buffers. The top's hold repairs now may
+  use the kit's `HB4xp67` hold buffer, which the flow's dont-use list keeps
+  out otherwise and which gives about three times the delay of `BUFx2` at
+  FF: the top fell from 41,940 to 36,421 cells (r69). Its flat setup then
+  missed by 3.9 ps at three ingress registers, whose hold buffers are slow
+  at SS while flat timing's reference lies 12.1 ps later there than the
+  top's; the Vt stage now holds the paths from the ingress ports and scan
+  inputs 15 ps above its margin (r73). The partition with the hold buffers
+  routes to about 17,450 cells, but the top then misses setup at its
+  `scan_out` ports unless the partition's `scan_out` budget follows the
+  top's path (r68), and with such a budget (branch `part-hb`) it misses hold
+  by 9.4 ps after routing, for want of a post-route hold repair in its flow
+  (r70); about 7,300 cells more over eight copies wait on that.
 
 `make signoff` from a clean checkout of b438be4 (r67) rebuilt both levels
-with the current flow: the partition's netlist and DEF are byte-identical to
+with the flow of that commit: the partition's netlist and DEF are byte-identical to
 r34's and it signed off again (SIGNOFF PASS), and the top's netlist and DEF
 are byte-identical to r60's (SPEF and GDS differ only in their dates). No
-flow, constraint or RTL file changed after b438be4, so the database that
-r61 signed off is the one the flow builds from the repository. The run ended with all 11 steps passed, the top's sign-off
+flow, constraint or RTL file changed between b438be4 and the merge of
+r73, so the database that r61 signed off was the one that flow built.
+The run ended with all 11 steps passed, the top's sign-off
 SIGNOFF PASS (29 checks, r61's figures), flat timing with r62's figures and
 every own check with its self-test, in 6 h 8 min.
 
 SLVT share (0%), scan shift through all 16 chains (35,288 flops), the top's
-floorplan check and the four-state check pass on r60 (r61); the hand-off
-views were rebuilt from r57's partition and r60.
+floorplan check, the clock-tree check and the four-state check pass on r69;
+r73 changes only the Vt flavour of 73 cells, and flat timing, the
+clock-tree check and the scan shift ran again on it and pass. The hand-off
+views were rebuilt from r34's partition and r73.
 
 The RTL is frozen at commit e777f65. Sustained throughput at n = 8 and n = 5
 and the stop and restart of one instance mid-traffic with the others
@@ -139,16 +132,16 @@ changes need a reason from a report, a review or a failing test.
 |---|---|
 | Interface and design specifications, review table, reference model | Closed: every review finding has its fix and its test or run |
 | RTL of both levels, full size (FIFO_DEPTH 12) | Frozen at e777f65 |
-| Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass (r57, r61) |
-| Coverage and mutants, both levels | Pass (r35, r50, r57, r61); in CI |
+| Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass (r57, r61, r74) |
+| Coverage and mutants, both levels | Pass (r35, r50, r57, r61, r74); in CI |
 | Partition `fgd_framer`, RTL to GDS | Signed off (r35, again in r50 and in the clean rebuild r57, with the same figures): routed with no router violations, DRC and LVS clean, setup +106.7 ps, hold +0.3 ps, IR drop 0.33% |
-| Top `lajes_fgd`, clock tree | Built (r52): one insertion target for top flops, SRAM clock pins and partition flops, the partition's own insertion taken from its view; each regional gate where the tree builder puts it, its enable flop beside it; 477.0 to 544.8 ps at SS (67.8 ps) and 277.6 to 333.2 ps at FF (55.7 ps) after the post-route repair of r54, 476.9 to 544.5 ps (67.6 ps) and 277.5 to 333.0 ps (55.5 ps) in r57; sign-off clocks passes (r57, r61); flat skew 97.2 ps at SS and 71.7 ps at FF within each analysis (r62) |
-| Top routing and GDS | Done (r57, from synthesis in a clean checkout): the post-route repair's reroute ended with no router violations (5 passes, 1 h 15 min on 12 threads), GDS merged with the partitions'; drc 0 violations and LVS pass (r57, r61) |
-| Top sign-off | **Signed off**: SIGNOFF PASS on the r60 database (whole run r61, 29 checks passed): setup +17.3 ps at SS, hold +5.6 ps at FF, drc, lvs, electrical, clocks, power, ir, bench, coverage, mutants, gatesim, equiv pass; the clean rebuild before the slew swap (r57) failed only electrical |
-| `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (the top's sign-off on one partition input's slew, since closed in r60, and flat timing on core_clk skew, since judged within each analysis). From a clean checkout of b438be4 (r67): 11 steps passed, 0 failed, both sign-off runs SIGNOFF PASS, and the top rebuilds r60 byte for byte. On r60 (r61, r62, run by make step by step): flat timing passes in both modes at SS and FF, SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
-| Hand-off views (`make handoff`) | Built from r57's partition and from r60, with a manifest (r61) |
-| Size against about 170,000 placed cells | Open: 188,796 (r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the kit's HB4xp67 hold buffer saves 914 cells a routed partition (r64, trial) and 5,519 at the top (r69, trial: 183,277 in all, flat setup -3.9 ps at SS, +8.7 ps with the Vt stage of r73, not yet signed off); the partition needs a scan_out budget from the top's path (r68) and a post-route hold repair (r70) to take it |
-| Post-route closure | `eco.tcl` repairs on the extracted routes, with 30 ps more hold asked of the ingress ports and scan inputs, and routes every net again from its guides (r48, r52, r54, r57); `vt_swap.tcl` then closes setup and the slew at partition inputs by RVT-to-LVT swaps in place (r52, r54, r60) |
+| Top `lajes_fgd`, clock tree | Built (r52, balance at the view's midpoint since r69): one insertion target for top flops, SRAM clock pins and partition flops, each partition counted at the midpoint of its view's minimum and maximum tree path (174.7 ps at SS); each regional gate where the tree builder puts it, its enable flop beside it; 466.3 to 545.3 ps at SS (79.0 ps) and 272.8 to 333.8 ps at FF (61.0 ps) after routing (r69, r73); sign-off clocks passes (r74); flat skew 81.6 ps at SS and 62.3 ps at FF within each analysis (r73) |
+| Top routing and GDS | Done (r69, from the clock tree stage on r60's placement): the post-route repair's reroute ended with no router violations (7 passes, 1 h 29 min for the whole stage on 12 threads), GDS merged with the partitions'; drc 0 violations and LVS pass (r74) |
+| Top sign-off | **Signed off**: SIGNOFF PASS on the r73 database (whole run r74, 29 checks passed): setup +20.8 ps at SS, hold +6.5 ps at FF, drc, lvs, electrical, clocks, levels, power, ir, bench, coverage, mutants, gatesim, equiv pass; before it r61 on r60 |
+| `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (since closed). From a clean checkout of b438be4 (r67): 11 steps passed, 0 failed, both sign-off runs SIGNOFF PASS, and the top rebuilt r60 byte for byte. Not yet run on the merged flow of r73. On r69 and r73 (run by make step by step): flat timing passes in both modes at SS and FF (r73; r69 missed functional setup at SS by 3.9 ps), the clock-tree check, SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
+| Hand-off views (`make handoff`) | Built from r34's partition and from r73, with a manifest (after r74) |
+| Size against about 170,000 placed cells | Open: 183,277 (r73; 188,796 in r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the top's hold repairs use the kit's HB4xp67 since r69 (5,519 cells fewer); the partition needs a scan_out budget from the top's path (r68) and a post-route hold repair (r70) to take it (about 7,300 cells over eight) |
+| Post-route closure | `eco.tcl` repairs on the extracted routes, with 30 ps more hold asked of the ingress ports and scan inputs, first with the kit's hold buffer and then with `BUFx2` for what it leaves, and routes every net again from its guides (r48, r52, r54, r57, r69); `vt_swap.tcl` then closes setup, with 15 ps more on the paths from the ingress ports and scan inputs for flat timing's reference, and the slew at partition inputs by RVT-to-LVT swaps in place (r52, r60, r73) |
 
 ## Targets and measured figures
 
@@ -158,18 +151,18 @@ typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top setup +17.3 ps at SS after the Vt swap (r61); flat +30.5 ps at SS | r35, r61 |
+| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +106.7 ps at SS, signed off; top setup +20.8 ps at SS (r74); flat +8.7 ps at SS (r73) | r35, r73, r74 |
 | Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +196.3 ps in the flow); top +408.9 ps after extraction; flat +196.3 ps | r34, r57, r61 |
-| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top +5.6 ps at FF in both modes (r61); flat +14.2 ps at SS and +0.3 ps at FF in both modes (r61; -4.9 ps at `scan_in[11]` in r55) | r35, r61 |
+| Hold | 8 ps uncertainty, SS and FF | Partition +0.3 ps (FF, func and shift), signed off; top +6.5 ps at FF in both modes (r74); flat +12.6 ps at SS and +0.3 ps at FF in both modes (r73) | r35, r73, r74 |
 | Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off items sdc and slack pass, r61); the ingress ports are not among the worst hold endpoints, flat or in sign-off | r61 |
 | Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r35, r61 |
-| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flat, within each analysis and without derate: skew 97.2 ps at SS (early; 88.6 ps late) and 71.7 ps at FF, worst branch 80.0 ps (gate0); insertion 585.7 ps at most. OCV spread (derated late maximum less early minimum) 173.6 and 115.6 ps. Flow, mean arrival a sink: 476.9 to 544.5 ps at SS (67.6 ps) | r57, r62 |
+| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flat, within each analysis and without derate: skew 81.6 ps at SS and 62.3 ps at FF, worst branch 61.6 ps (gate7); insertion 587.6 ps at most (r73; 97.2 and 71.7 ps in r62). Flow, mean arrival a sink: 466.3 to 545.3 ps at SS (79.0 ps) | r73 |
 | tx_clk insertion and skew | 350 ps and 80 ps a partition | 127.5 to 167.0 ps at SS (39.5 ps, derated late maximum less early minimum) alone; flat at most 169.2 ps, skew 15.0 ps within each analysis (39.7 ps OCV spread) at SS | check-skew-fgd_framer on r34, r62 (flat timing) |
-| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top ingress 14.1 and 12.4 ps, ready and status 12.5 and 17.8 ps at SS and FF (own check, r65), port skew 13.7 ps at SS, 15.9 at TT, 17.6 at FF (sign-off; 39.8 ps at SS in r50, when the status registers sat behind a clock-slew repeater) | r34, r35, r61, r65 |
+| Port-register spread | 25 ps from the level's mean | Partition 7.6 and 7.7 ps (own check), port skew 22.0 ps (sign-off); top ingress 17.0 and 15.0 ps, ready and status 9.7 and 14.7 ps at SS and FF (own check, r69), port skew 16.7 ps at SS, 14.9 at TT, 14.8 at FF (sign-off, r74) | r34, r35, r69, r74 |
 | Starting utilization, partition | 58% | 57.6% (scan flop areas); 69.5% after routing | check-floorplan, r35 |
 | Channels | 12 um or narrower | 6.21 um | check-floorplan-lajes_fgd on the r36 placement |
-| SLVT share | 32% of cells or fewer | 0% at both levels (the flow uses LVT and RVT only; the Vt swap uses LVT) | check-slvt, r61 |
-| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top 1.71% on VDD and 1.38% on VSS with the bump feed points (5.35% on the r40 grid) | r35, r61 |
+| SLVT share | 32% of cells or fewer | 0% at both levels (the flow uses LVT and RVT only; the Vt swap uses LVT) | check-slvt, r69 |
+| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top 1.69% on VDD and 1.37% on VSS with the bump feed points (5.35% on the r40 grid) | r35, r74 |
 | Layers | Partition M1 to M6, top M1 to M7, M8 and M9 power | Held by the flow settings and pins | check-floorplan |
 | Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | partition sign-off bench (top RTL), r35; top sign-off goals, r61 |
 | Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r35, r61 |
