@@ -37,8 +37,8 @@ top's flow changed after b438be4 (its hold repairs, the tree balance, the
 post-route repair and the Vt stage), and r73 was built stage by stage on a
 copy of r60's build, whose placement it reproduces byte for byte. A
 clean-checkout `make signoff` of the merged flow has not been run.
-CI of commit 708e7bf (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 11 minutes.
+CI of commit f099ca3 (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 12 minutes.
 
 Both levels are **signed off**:
 
