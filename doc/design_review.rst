@@ -198,7 +198,10 @@ not exist yet is marked planned.
        top cells, 183,277 in all, with flat setup 3.9 ps short at SS
        (r69) and +8.7 ps once the Vt stage sees flat timing's reference
        (r73, signed off in r74, in the design since); the partition's
-       trials are not (r68, r70)
+       trials are not (r68, r70). With a post-route hold repair the
+       partition signs off at 17,518 cells (r75), and with its scan runs
+       ordered by clock net after the tree at 14,818 (r76); the top on
+       those views is not yet signed off (r78 stopped at its global route)
    * - R12
      - The router estimate put all 1,920 broadcast nets on M6 with LVT flops,
        but M6 holds about 1,000 tracks at the centre cut, and RVT flops give

@@ -961,6 +961,28 @@ misses functional setup at SS by 3.9 ps at three ingress registers
 and signed off in run r74, so the total is 8 x 18,357 + 36,421 = 183,277
 placed cells. The partition's part is not in the design.
 
+A post-route hold repair stage in the partition's flow, as the top has,
+closes the 9.4 ps: the partition then signs off with 17,518 placed cells
+(run r75). Most of its hold buffers drive scan inputs: a chain link is a
+flop's ``QN`` wired straight to the next ``SI``, and hold on it is timed
+from the launching flop's early clock path to the capturing flop's late
+one. Between two flops on one clock net the common path removes that
+difference; across clock nets it exceeds the link's clock to output. On
+r70's placement after the tree no link within one clock net needed a hold
+buffer and 1,785 of 3,275 links across nets did (run r76). With each scan
+run ordered by clock net after the tree, the lockup latches and the
+chains' ends kept in place, the partition signs off with 14,818 placed
+cells and 695 hold buffers (run r76), and the scan shift check passes with
+it. The top's tree stage gains less from the same order (1,667 hold
+buffers against 2,198, run r77), since its hold buffers sit mostly on SRAM
+and ingress paths. Eight r76 partitions and the r73 top would hold about
+154,965 placed cells (estimate). Neither partition is in the design until
+the top is built and signed off on its views; the first such top (run r78,
+on r75) stopped at its global-route repair on congestion of the
+incremental router, which a whole global route of the same database does
+not show. Below 170,000 the total would still come nearest to it at
+FIFO_DEPTH 12, the top of the accepted range, so the depth stays.
+
 10. Verification and sign-off
 =============================
 

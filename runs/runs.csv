@@ -72,3 +72,9 @@ r72,ded2d9c,lajes_fgd,flat,2.9,,0.3,,,,,"probe on r69: the 15 HB4xp67 RVT cells 
 r71,ded2d9c,lajes_fgd,signoff,8.2,,6.5,0,0,36421,5139.6,"whole signoff run -j 8 --record on r69 (branch top-hb): 28 checks pass (slack electrical clocks drc lvs power ir bench coverage mutants gatesim and the rest); levels fails only because the copied build held no partition run of its own (with the r67 partition run copied in, signoff run --only levels passes, a partial run); setup +8.2 ps hold +6.5 ps power 170.7 mW (the partitions counted without their own run, 8 x 7.067 mW less than r74) wire 648230 um; recorded figures not kept; record runs/r69_lajes_fgd_hold_buffers.rst"
 r73,5112c4a,lajes_fgd,final,20.2,0.0,6.5,,0,36421,,"Vt stage on a copy of r69 with paths from the ingress ports and scan inputs held to 5 ps plus 15 ps for flat timing's later reference at SS (branch top-hb2, not on main): 73 swaps (24), flow setup +20.2 ps hold +6.5 ps, no route change; flat timing passes all four sessions: func SS setup +8.7 ps hold +12.6 ps skew 81.6 ps, func FF hold +0.3 ps skew 62.3 ps, shift hold +12.6 and +0.3 ps; clock tree and scan shift pass; whole sign-off run r74; record runs/r69_lajes_fgd_hold_buffers.rst"
 r74,5112c4a,lajes_fgd,signoff,20.8,,6.5,0,0,36421,5139.6,"whole signoff run -j 8 --record on r73 (branch top-hb2, merged) with the r67 partition run in the build folder: SIGNOFF PASS, 29 checks, 07:58 to 08:53; setup +20.8 ps SS hold +6.5 ps FF; port skew 16.7 14.9 14.8 ps SS TT FF; clock-pin slew 48.9 ps TT; power 227.2 mW (228.7 in r61); ir 1.69% VDD 1.37% VSS; drc 0; figures recorded in runs/signoff.csv; make handoff rebuilt from r34 and r73; record runs/r69_lajes_fgd_hold_buffers.rst"
+r75,dffae8b,fgd_framer,final,49.8,0.0,1.3,,0,17518,,"post-route hold repair stage on branch part-eco (not on main) on a copy of the r70 build: eco_rc.tcl extracts in its own session, eco.tcl repairs hold at 10 ps with HB*xp67 then BUFx2 and puts a hold buffer at each register pin still under 6 ps (the two passes left u_skid.g_entry[6].entry_word[107]/SI at -2.0 ps in a first start, stopped), then routes every signal net again from its guides (flow/common/eco.tcl, shared with the top): 57 HB4xp67, reroute 4801 686 533 10 0 violations in 55 min; flow setup +49.8 ps, hold +1.3 ps at scan_out[0] and +8.8 ps inside at FF (r70 -9.4 ps); 3399 HB4xp67 and 420 BUFx2; 17518 placed cells (18357 in r34); record runs/r75_fgd_framer_eco.rst"
+r75,dffae8b,fgd_framer,signoff,49.9,,1.3,0,0,17518,2804.4,"whole signoff run -j 4 --record on r75: SIGNOFF PASS, 26 checks; setup +49.9 ps hold +1.3 ps power 6.911 mW (7.067) wire 85753 um (87427) ir 0.32% drc 0; functional port-register spread 9.6 ps core_clk 8.8 ps tx_clk at SS; figures recorded in runs/signoff.csv on the branch; record runs/r75_fgd_framer_eco.rst"
+r76,4940164,fgd_framer,final,51.5,0.0,1.4,0,0,14818,,"trial on branch scan-order (not on main) on a copy of the r70 build from the tree stage with r75's flow: after the tree each scan run between lockup latches is ordered by clock net (flow/common/scan_reorder.tcl; 3694 scan inputs reconnected, 238 and 221 clock nets); hold buffers at cts 454 (r70 2882; a first start ordering windows of eight by clock arrival gave 2089), at groute 183 and 44 (359 and 95); no chain link within one clock net needed a hold buffer, 1785 of 3275 across nets did; groute setup +35.8 ps overflow 0; route 0 violations; post-route stage 8 HB4xp67 (r75 57); flow setup +51.5 ps hold +1.4 ps at scan_out[0] +9.7 ps inside; 695 HB4xp67 and 420 BUFx2; 14818 placed cells (r75 17518); check-scan with r73's top netlist passes 16 chains 35288 flops; record runs/r76_scan_order_by_clock_net.rst"
+r76,bf8bb25,fgd_framer,signoff,51.4,,1.4,0,0,14818,2529.4,"whole signoff run -j 4 --record on r76 (branch scan-order): SIGNOFF PASS, 26 checks; setup +51.4 ps hold +1.4 ps power 6.824 mW wire 86768 um ir 0.32% drc 0; functional port-register spread 8.4 ps core_clk 7.7 ps tx_clk at SS; figures recorded in that branch's runs/signoff.csv; record runs/r76_scan_order_by_clock_net.rst"
+r77,fab0e49,lajes_fgd,cts,3.9,,2.8,,,,,"probe of the top's tree stage with the scan order by clock net after the branch balance, on a copy of r73's build with the r34 partition views (worktree top-scan, the change committed as fab0e49): 4066 scan inputs reconnected in 16 chains of 41 to 65 clock nets; 1667 hold buffers (r73 2198); setup +3.9 ps hold +2.8 ps after the stage (+3.8 +1.6); record runs/r76_scan_order_by_clock_net.rst"
+r78,fab0e49,lajes_fgd,groute,,,,,,,,"top on the r75 partition views with the top's scan order (branch part-eco, build /var/cache/lajes-parteco) from synthesis: cts 4081 scan inputs reconnected, 1664 hold buffers (2198), setup +14.8 ps hold +2.6 ps; first global route 0 overflow 730099 um; repair 263 buffers in 3 nets 17 setup buffers 656 hold buffers (1019); the incremental global route after the repair stopped with GRT-0116; a probe showed a whole global route of the same repaired database with 0 overflow on every layer; groute.tcl now follows each incremental route with a whole one (3e1ae04); not run again; record runs/r78_lajes_fgd_on_r75.rst"

@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. r78_lajes_fgd_on_r75.rst : the top on the r75 partition's views
+.. ===========================================================================
+
+====================================================================
+Run r78: lajes_fgd on the r75 Partition, Scan Order by Clock Net
+====================================================================
+
+1. Cause
+========
+
+The partition of run r75 signs off with 17,518 placed cells (18,357 in
+the design). The top has to be built on its views and signed off before it
+can join the design. The top's clock tree stage also orders its scan runs
+by clock net (run r77), which took its tree-stage hold buffers from 2,198
+to 1,667 on r73's placement.
+
+2. Run
+======
+
+Branch part-eco at commit fab0e49, build ``/var/cache/lajes-parteco``
+(the r75 partition, a copy of r73's top build), ``make lajes_fgd-final
+lajes_fgd-abstract`` from 11:28. The partition abstract's obstructions
+differ from r34's by 0.3 um, so the top ran again from synthesis; its
+netlist differs from r73's only in its header, and placement took
+10 minutes.
+
+.. list-table:: lajes_fgd, r73 against r78
+   :header-rows: 1
+
+   * - Figure
+     - r73
+     - r78
+   * - Scan inputs reconnected at the tree stage
+     - none
+     - 4,081
+   * - Hold buffers at the tree stage
+     - 2,198
+     - 1,664
+   * - Setup, hold after the tree stage, core_clk (ps)
+     - +3.8, +1.6
+     - +14.8, +2.6
+   * - First global route: overflow, wire length
+     - 0, 733,345 um
+     - 0, 730,099 um
+   * - Global-route repair: electrical buffers, setup buffers, hold buffers
+     - 275 in 12 nets, 11, 1,019
+     - 263 in 3 nets, 17, 656
+   * - End of the first incremental global route
+     - routed
+     - GRT-0116, stopped
+
+The stage stopped at the first ``global_route -end_incremental`` after the
+repair, with ``[ERROR GRT-0116] Global routing finished with congestion``;
+the first global route of the same stage had no overflow on any layer
+(M2 24.8%, M3 19.6%, M4 18.5% used). No congestion report was written
+before the error.
+
+3. Diagnosis
+============
+
+A probe session ran the stage to the same point with ``-allow_congestion``
+on that incremental route (its ``-congestion_report_file`` wrote nothing)
+and saved the database: the incremental route again ended with
+``GRT-0115 Global routing finished with congestion``, after the same
+repair (656 hold buffers). A whole global route of that saved database,
+with the stage's layer adjustments and 30 congestion iterations, routed
+all 36,861 nets with no overflow on any layer (M2 24.7%, M3 19.2%, M4
+18.9% used; 733,053 um). The congestion is the incremental router's, not
+the placement's.
+
+4. Change and outcome
+=====================
+
+The top's ``groute.tcl`` now ends each repair's incremental route with
+``-allow_congestion`` and follows it with a whole global route, which
+still stops the stage on real overflow (``end_repair_route``, branch
+part-eco, commit 3e1ae04). The top was not run again on the r75 partition
+in this session: from the global route on it takes about three hours and
+its sign-off one more. The top runs next on the partition of run r76
+(branch order-both, which joins part-eco and scan-order): started at
+13:48 on a copy of r76's partition views, and, as a make-consistent
+build, with the partition rebuilt from its tree stage, since the
+partition's cts signature now names ``scan_reorder.tcl``.

@@ -36,7 +36,13 @@ r73 (branch `top-hb2`) is merged and r74 is its whole sign-off run. The
 top's flow changed after b438be4 (its hold repairs, the tree balance, the
 post-route repair and the Vt stage), and r73 was built stage by stage on a
 copy of r60's build, whose placement it reproduces byte for byte. A
-clean-checkout `make signoff` of the merged flow has not been run.
+clean-checkout `make signoff` of the merged flow has not been run. Runs
+r75 to r78 are trials on branches, not in the design: the partition with
+a post-route hold repair stage (r75, branch `part-eco`) and with its scan
+chains ordered by clock net after the tree (r76, branch `scan-order`),
+each signed off at its level; the top's tree stage with the same scan
+order (r77); and the top on r75's views (r78), which stopped at its
+global-route repair.
 CI of commit f099ca3 (`.ci/run` from a clean clone with an empty HOME): 7
 passed, 0 failed, in 12 minutes.
 
@@ -102,7 +108,23 @@ Open, in `signoff/pending` with its figure, from the project's own checks:
   `scan_out` ports unless the partition's `scan_out` budget follows the
   top's path (r68), and with such a budget (branch `part-hb`) it misses hold
   by 9.4 ps after routing, for want of a post-route hold repair in its flow
-  (r70); about 7,300 cells more over eight copies wait on that.
+  (r70). With such a stage (branch `part-eco`) the partition signs off at
+  17,518 cells (r75: SIGNOFF PASS, 26 checks, setup +49.9 ps, hold
+  +1.3 ps). Most of its remaining hold buffers drive scan inputs across
+  clock nets, where hold is timed from one tree's early path to another's
+  late one; ordering each scan run by clock net after the tree (branch
+  `scan-order`) leaves 695 hold buffers and 14,818 cells, and that
+  partition signs off too (r76: SIGNOFF PASS, 26 checks, setup +51.4 ps,
+  hold +1.4 ps) and passes the scan shift check with r73's top. Eight of
+  them with r73's top would hold about 154,965 cells (estimate). Neither
+  is in the design until the top is rebuilt and signed off on its views:
+  the first such top (r78, on r75, with the top's own scan order, which
+  took its tree-stage hold buffers from 2,198 to 1,664) stopped at its
+  global-route repair, where the incremental global route ended congested
+  although a whole global route of the same database has no overflow; the
+  top's `groute.tcl` on the branches now follows each incremental route
+  with a whole one. The top on r76's views (branch `order-both`) is the
+  next run.
 
 `make signoff` from a clean checkout of b438be4 (r67) rebuilt both levels
 with the flow of that commit: the partition's netlist and DEF are byte-identical to
@@ -140,7 +162,7 @@ changes need a reason from a report, a review or a failing test.
 | Top sign-off | **Signed off**: SIGNOFF PASS on the r73 database (whole run r74, 29 checks passed): setup +20.8 ps at SS, hold +6.5 ps at FF, drc, lvs, electrical, clocks, levels, power, ir, bench, coverage, mutants, gatesim, equiv pass; before it r61 on r60 |
 | `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (since closed). From a clean checkout of b438be4 (r67): 11 steps passed, 0 failed, both sign-off runs SIGNOFF PASS, and the top rebuilt r60 byte for byte. Not yet run on the merged flow of r73. On r69 and r73 (run by make step by step): flat timing passes in both modes at SS and FF (r73; r69 missed functional setup at SS by 3.9 ps), the clock-tree check, SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
 | Hand-off views (`make handoff`) | Built from r34's partition and from r73, with a manifest (after r74) |
-| Size against about 170,000 placed cells | Open: 183,277 (r73; 188,796 in r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the top's hold repairs use the kit's HB4xp67 since r69 (5,519 cells fewer); the partition needs a scan_out budget from the top's path (r68) and a post-route hold repair (r70) to take it (about 7,300 cells over eight) |
+| Size against about 170,000 placed cells | Open: 183,277 (r73; 188,796 in r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the top's hold repairs use the kit's HB4xp67 since r69 (5,519 cells fewer); trial partitions sign off at 17,518 cells with a post-route hold repair (r75) and at 14,818 with the scan order by clock net (r76), about 154,965 in all by estimate, once the top is signed off on their views (r78 stopped at its global route) |
 | Post-route closure | `eco.tcl` repairs on the extracted routes, with 30 ps more hold asked of the ingress ports and scan inputs, first with the kit's hold buffer and then with `BUFx2` for what it leaves, and routes every net again from its guides (r48, r52, r54, r57, r69); `vt_swap.tcl` then closes setup, with 15 ps more on the paths from the ingress ports and scan inputs for flat timing's reference, and the slew at partition inputs by RVT-to-LVT swaps in place (r52, r60, r73) |
 
 ## Targets and measured figures
@@ -168,7 +190,7 @@ typical-only view are estimates.
 | Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r35, r61 |
 | Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r35, r61 |
 | Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r35, r61 |
-| Placed cells | about 170,000 | 188,796 (8 x 18,357 routed partitions, 41,940 routed top); open | r34, r57 |
+| Placed cells | about 170,000 | 183,277 (8 x 18,357 routed partitions, 36,421 routed top); open. Trial partitions of 17,518 (r75) and 14,818 cells (r76) are signed off but not yet in the design | r34, r73, r75, r76 |
 | Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan, r61 |
 
 ## Documents
