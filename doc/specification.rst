@@ -980,7 +980,9 @@ and ingress paths. Eight r76 partitions and the r73 top would hold about
 the top is built and signed off on its views; the first such top (run r78,
 on r75) stopped at its global-route repair on congestion of the
 incremental router, which a whole global route of the same database does
-not show. Below 170,000 the total would still come nearest to it at
+not show, and the next, on r76, inside its setup repair on an edge-usage
+underflow of the same router (run r79); without incremental routing the
+stage runs through (run r80). Below 170,000 the total would still come nearest to it at
 FIFO_DEPTH 12, the top of the accepted range, so the depth stays.
 
 10. Verification and sign-off

@@ -77,4 +77,6 @@ r75,dffae8b,fgd_framer,signoff,49.9,,1.3,0,0,17518,2804.4,"whole signoff run -j 
 r76,4940164,fgd_framer,final,51.5,0.0,1.4,0,0,14818,,"trial on branch scan-order (not on main) on a copy of the r70 build from the tree stage with r75's flow: after the tree each scan run between lockup latches is ordered by clock net (flow/common/scan_reorder.tcl; 3694 scan inputs reconnected, 238 and 221 clock nets); hold buffers at cts 454 (r70 2882; a first start ordering windows of eight by clock arrival gave 2089), at groute 183 and 44 (359 and 95); no chain link within one clock net needed a hold buffer, 1785 of 3275 across nets did; groute setup +35.8 ps overflow 0; route 0 violations; post-route stage 8 HB4xp67 (r75 57); flow setup +51.5 ps hold +1.4 ps at scan_out[0] +9.7 ps inside; 695 HB4xp67 and 420 BUFx2; 14818 placed cells (r75 17518); check-scan with r73's top netlist passes 16 chains 35288 flops; record runs/r76_scan_order_by_clock_net.rst"
 r76,bf8bb25,fgd_framer,signoff,51.4,,1.4,0,0,14818,2529.4,"whole signoff run -j 4 --record on r76 (branch scan-order): SIGNOFF PASS, 26 checks; setup +51.4 ps hold +1.4 ps power 6.824 mW wire 86768 um ir 0.32% drc 0; functional port-register spread 8.4 ps core_clk 7.7 ps tx_clk at SS; figures recorded in that branch's runs/signoff.csv; record runs/r76_scan_order_by_clock_net.rst"
 r77,fab0e49,lajes_fgd,cts,3.9,,2.8,,,,,"probe of the top's tree stage with the scan order by clock net after the branch balance, on a copy of r73's build with the r34 partition views (worktree top-scan, the change committed as fab0e49): 4066 scan inputs reconnected in 16 chains of 41 to 65 clock nets; 1667 hold buffers (r73 2198); setup +3.9 ps hold +2.8 ps after the stage (+3.8 +1.6); record runs/r76_scan_order_by_clock_net.rst"
-r78,fab0e49,lajes_fgd,groute,,,,,,,,"top on the r75 partition views with the top's scan order (branch part-eco, build /var/cache/lajes-parteco) from synthesis: cts 4081 scan inputs reconnected, 1664 hold buffers (2198), setup +14.8 ps hold +2.6 ps; first global route 0 overflow 730099 um; repair 263 buffers in 3 nets 17 setup buffers 656 hold buffers (1019); the incremental global route after the repair stopped with GRT-0116; a probe showed a whole global route of the same repaired database with 0 overflow on every layer; groute.tcl now follows each incremental route with a whole one (3e1ae04); not run again; record runs/r78_lajes_fgd_on_r75.rst"
+r78,fab0e49,lajes_fgd,groute,,,,,,,,"top on the r75 partition views with the top's scan order (branch part-eco, build /var/cache/lajes-parteco) from synthesis: cts 4081 scan inputs reconnected, 1664 hold buffers (2198), setup +14.8 ps hold +2.6 ps; first global route 0 overflow 730099 um; repair 263 buffers in 3 nets 17 setup buffers 656 hold buffers (1019); the incremental global route after the repair stopped with GRT-0116; a probe showed a whole global route of the same repaired database with 0 overflow on every layer; groute.tcl now follows each incremental route with a whole one (3e1ae04); not run again; record runs/r78_lajes_fgd_new_partitions.rst"
+r79,c76c737,lajes_fgd,groute,-50.4,-906.6,,0,,,,"top from synthesis on a copy of r76's partition views (branch order-both: part-eco and scan-order with the groute follow-up route; worktree /work/wt-orderboth-top, make -o on the view files): cts 4165 scan inputs reconnected, 1600 hold buffers, setup +9.0 ps hold +2.7 ps; first global route 0 overflow 733369 um; before repair setup -50.4 ps TNS -906.6 ps on 97 endpoints, worst u_config.opcode[2] to u_config.events[5] launched 95 ps after its capture (not traced); the setup repair stopped inside the incremental router with GRT-0229 (edge usage 65535, a counter below zero); record runs/r78_lajes_fgd_new_partitions.rst"
+r80,c76c737,lajes_fgd,groute,-8.8,-16.8,1.0,0,,,,"probe on r79's tree-stage database: the groute stage with no incremental global routing (repairs on the whole global route's parasitics, a whole global route after each): ran through; 274 electrical buffers in 9 nets, setup repair -50.4 to +10.2 ps on its estimates, 451 and 76 hold buffers, no overflow in any route; after the last route setup -8.8 ps TNS -16.8 ps hold +1.0 ps; the stage takes this form on order-both (5216c07); record runs/r78_lajes_fgd_new_partitions.rst"

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. r78_lajes_fgd_on_r75.rst : the top on the r75 partition's views
+.. r78_lajes_fgd_new_partitions.rst : the top on the new partitions' views
 .. ===========================================================================
 
 ====================================================================
@@ -82,3 +82,38 @@ its sign-off one more. The top runs next on the partition of run r76
 13:48 on a copy of r76's partition views, and, as a make-consistent
 build, with the partition rebuilt from its tree stage, since the
 partition's cts signature now names ``scan_reorder.tcl``.
+
+5. The top on r76's views (runs r79 and r80)
+============================================
+
+Run r79: worktree at commit c76c737 (branch order-both: part-eco,
+scan-order and the ``end_repair_route`` above), build
+``/var/cache/lajes-orderboth-top``, the top from synthesis on a copy of
+r76's partition views (``make -o`` on the view files, so that make does not
+rebuild the partition), from 13:48. Tree stage: 4,165 scan inputs
+reconnected, 1,600 hold buffers, setup +9.0 ps and hold +2.7 ps after it;
+first global route with no overflow (733,369 um). Before repair the stage
+read setup -50.4 ps at SS on 97 endpoints, worst
+``u_config.opcode[2]`` to ``u_config.events[5]``, launched at 581.3 ps and
+captured at 486.2 ps (r78 read -14.4 ps there, at ``u_framer7/cfg_map[5]``);
+why the tree put those two flops 95 ps apart was not traced. The setup
+repair then stopped inside the incremental router::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (578, 210) usage=65535 limit=3400
+
+A usage of 65535 is a 16-bit counter below zero; a fix of one such
+underflow in incremental global routing is on record in the router's
+repository (OpenROAD pull request 4864, 2024), so this is a tool fault of
+the incremental router, as r78's was.
+
+Run r80 (probe): the stage's script with every ``global_route
+-start_incremental`` and ``-end_incremental`` taken out, so that the
+repairs run on the whole global route's parasitics and a whole global
+route follows each, on r79's tree-stage database. It ran through: the
+electrical repair 274 buffers in 9 nets, the setup repair from -50.4 to
++10.2 ps on its estimates, 451 and then 76 hold buffers, every whole
+route with no overflow; after the last route setup -8.8 ps (TNS -16.8 ps)
+and hold +1.0 ps at the stage's report. r73's stage ended at -5.0 ps, which
+its post-route stages closed. The top's ``groute.tcl`` takes this form on
+branch order-both (commit 5216c07). The top's layout and sign-off on r76's
+views remain to be run.

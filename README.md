@@ -41,8 +41,10 @@ r75 to r78 are trials on branches, not in the design: the partition with
 a post-route hold repair stage (r75, branch `part-eco`) and with its scan
 chains ordered by clock net after the tree (r76, branch `scan-order`),
 each signed off at its level; the top's tree stage with the same scan
-order (r77); and the top on r75's views (r78), which stopped at its
-global-route repair.
+order (r77); and the top on r75's and r76's views (r78, r79), which
+stopped at the global-route repair on faults of the incremental global
+router, and a probe of that stage without incremental routing, which ran
+through (r80).
 CI of commit f099ca3 (`.ci/run` from a clean clone with an empty HOME): 7
 passed, 0 failed, in 12 minutes.
 
@@ -122,9 +124,14 @@ Open, in `signoff/pending` with its figure, from the project's own checks:
   took its tree-stage hold buffers from 2,198 to 1,664) stopped at its
   global-route repair, where the incremental global route ended congested
   although a whole global route of the same database has no overflow; the
-  top's `groute.tcl` on the branches now follows each incremental route
-  with a whole one. The top on r76's views (branch `order-both`) is the
-  next run.
+  next top, on r76's views (r79, branch `order-both`), stopped inside the
+  setup repair on the incremental router's GRT-0229 (an edge usage of
+  65535, a counter below zero). Without incremental routing, the repairs
+  on a whole global route's parasitics and a whole route after each, the
+  stage runs through on r79's database (r80: no overflow, setup -8.8 ps
+  and hold +1.0 ps at its end), and `groute.tcl` on `order-both` takes
+  that form. The top's layout and sign-off on r76's views are the next
+  run.
 
 `make signoff` from a clean checkout of b438be4 (r67) rebuilt both levels
 with the flow of that commit: the partition's netlist and DEF are byte-identical to
@@ -162,7 +169,7 @@ changes need a reason from a report, a review or a failing test.
 | Top sign-off | **Signed off**: SIGNOFF PASS on the r73 database (whole run r74, 29 checks passed): setup +20.8 ps at SS, hold +6.5 ps at FF, drc, lvs, electrical, clocks, levels, power, ir, bench, coverage, mutants, gatesim, equiv pass; before it r61 on r60 |
 | `make signoff` and own scripts | Run end to end from a clean checkout of 1ce2157 (r57): 9 steps passed, 2 failed (since closed). From a clean checkout of b438be4 (r67): 11 steps passed, 0 failed, both sign-off runs SIGNOFF PASS, and the top rebuilt r60 byte for byte. Not yet run on the merged flow of r73. On r69 and r73 (run by make step by step): flat timing passes in both modes at SS and FF (r73; r69 missed functional setup at SS by 3.9 ps), the clock-tree check, SLVT share 0%, scan shift through all 16 chains (35,288 flops), the top's floorplan check and the four-state check pass |
 | Hand-off views (`make handoff`) | Built from r34's partition and from r73, with a manifest (after r74) |
-| Size against about 170,000 placed cells | Open: 183,277 (r73; 188,796 in r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the top's hold repairs use the kit's HB4xp67 since r69 (5,519 cells fewer); trial partitions sign off at 17,518 cells with a post-route hold repair (r75) and at 14,818 with the scan order by clock net (r76), about 154,965 in all by estimate, once the top is signed off on their views (r78 stopped at its global route) |
+| Size against about 170,000 placed cells | Open: 183,277 (r73; 188,796 in r57), mostly hold buffers on scan and SRAM inputs; FIFO_DEPTH 8 routes to about 166,400 but fails the top testbench's scan test, as does 10 (r58); the top's hold repairs use the kit's HB4xp67 since r69 (5,519 cells fewer); trial partitions sign off at 17,518 cells with a post-route hold repair (r75) and at 14,818 with the scan order by clock net (r76), about 154,965 in all by estimate, once the top is signed off on their views (r78 and r79 stopped at the global route on the incremental router; r80 ran the stage through without it) |
 | Post-route closure | `eco.tcl` repairs on the extracted routes, with 30 ps more hold asked of the ingress ports and scan inputs, first with the kit's hold buffer and then with `BUFx2` for what it leaves, and routes every net again from its guides (r48, r52, r54, r57, r69); `vt_swap.tcl` then closes setup, with 15 ps more on the paths from the ingress ports and scan inputs for flat timing's reference, and the slew at partition inputs by RVT-to-LVT swaps in place (r52, r60, r73) |
 
 ## Targets and measured figures
