@@ -37,7 +37,7 @@ top's flow changed after b438be4 (its hold repairs, the tree balance, the
 post-route repair and the Vt stage), and r73 was built stage by stage on a
 copy of r60's build, whose placement it reproduces byte for byte. A
 clean-checkout `make signoff` of the merged flow has not been run. Runs
-r75 to r78 are trials on branches, not in the design: the partition with
+r75 to r80 are trials on branches, not in the design: the partition with
 a post-route hold repair stage (r75, branch `part-eco`) and with its scan
 chains ordered by clock net after the tree (r76, branch `scan-order`),
 each signed off at its level; the top's tree stage with the same scan
