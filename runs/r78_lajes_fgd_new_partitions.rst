@@ -117,3 +117,18 @@ and hold +1.0 ps at the stage's report. r73's stage ended at -5.0 ps, which
 its post-route stages closed. The top's ``groute.tcl`` takes this form on
 branch order-both (commit 5216c07). The top's layout and sign-off on r76's
 views remain to be run.
+
+6. The make-consistent build of branch order-both
+==================================================
+
+On branch order-both at 5216c07 (build ``/var/cache/lajes-orderboth``),
+``make`` rebuilt the partition from its tree stage: the same 454 hold
+buffers at the tree stage as r76, but 183 and 17 at the global route
+(r76 183 and 44) and 30 in the post-route stage (8), 14,812 placed cells,
+flow setup +50.0 ps and hold +1.4 ps; the thread counts were r76's, and
+the cause of the difference was not found. This partition has had no
+sign-off run. The top on it: tree stage 4,081 scan inputs reconnected,
+1,672 hold buffers, setup +13.7 ps; the global-route stage with no
+incremental routing ran through (597 and 104 hold buffers, no overflow;
+setup -7.8 ps, hold +4.3 ps at its end), and the stages after it were
+running when the session closed.
