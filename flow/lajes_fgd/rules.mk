@@ -17,9 +17,10 @@ TOP_ABSTRACT := $(TOP_BUILD)/abstract/lajes_fgd.lef \
                 $(foreach corner,slow typical fast,$(TOP_BUILD)/abstract/lajes_fgd_$(corner).lib)
 
 # Partition views: the routed partition's own, one Liberty file a corner.
-# The stages up to routing are rebuilt when the partition's abstract
-# changes. A partition ECO that keeps its abstract changes only its timing
-# views and GDS, which the final and abstract stages take up again.
+# Every stage is rebuilt when the partition's abstract or its slow view
+# changes, since synthesis maps and placement repairs against the slow view
+# (a top synthesized on an earlier slow view of the same abstract gave
+# another netlist, run r87). The stages from the tree on read every view.
 # The synthesis-level checks of CI take the provisional outline of
 # framer_views.tcl (FRAMER_VIEWS=$(TOP_BUILD)/views) and need no routed
 # partition.
@@ -54,7 +55,8 @@ lajes_fgd-image:     doc/images/lajes_fgd_placed.png doc/images/lajes_fgd_routed
 # ----------------------------------------------------------------------------
 
 $(TOP_BUILD)/signature/synth: FORCE $(FRAMER_FILES)
-	$(call signature,$(TOP_RTL) $(TOP_FLOW)/config.mk $(FLOW_COMMON)/synth.mk $(FRAMER_LEF))
+	$(call signature,$(TOP_RTL) $(TOP_FLOW)/config.mk $(FLOW_COMMON)/synth.mk $(FRAMER_LEF) \
+	    $(FRAMER_VIEWS)/fgd_framer_slow.lib)
 
 $(TOP_BUILD)/signature/floorplan: FORCE
 	$(call signature,$(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) constraints/lajes_fgd_func.sdc)
