@@ -181,37 +181,12 @@ not exist yet is marked planned.
        the placed total at the first synthesis and checked after the first
        routed run. A remaining miss is corrected with measured figures.
      - Runs r01 and r02 (511 cells per FIFO entry), r09 (partition
-       placed), r34 (partition routed: 18,357 placed cells, ``placed_cells``
-       of sign-off run r35), r40 (top routed: 38,231 placed cells of its
-       own, 185,087 in all), r45 (top rebuilt: 38,201 and 185,057),
-       r50 (after the post-route repair: 39,018 and 185,874), r53 (top
-       rebuilt in r52: 39,838 and 186,694) and r55 (post-route repair with
-       the ingress hold margin, r54: 41,172 and 188,028) and r57 (clean
-       rebuild with a 30 ps ingress margin: 41,940 and 188,796), compared in
-       the Lajes-FGD Design Specification, section 9. Run r58 built the
-       partition at FIFO_DEPTH 8 (15,659 placed cells, about 166,400 in
-       all) and ran the top testbench at 8 and 10: its ``scan`` test fails
-       at both depths (8 and 24 words before the test-mode underflow, 34
-       required). FIFO_DEPTH stays at 12; the excess over 170,000 is open.
-       Trials with the kit's ``HB4xp67`` hold buffer: the partition routes
-       to 17,443 cells (r64); the top's own repairs with it route to 36,421
-       top cells, 183,277 in all, with flat setup 3.9 ps short at SS
-       (r69) and +8.7 ps once the Vt stage sees flat timing's reference
-       (r73, signed off in r74, in the design since); the partition's
-       trials are not (r68, r70). With a post-route hold repair the
-       partition signs off at 17,518 cells (r75), and with its scan runs
-       ordered by clock net after the tree at 14,818 (r76); the top on
-       those views stopped at its global route on faults of the
-       incremental global router (r78, r79), which a repair on whole
-       global routes avoids (r80). The flow of those trials is on main
-       since run r81, whose partition signs off with 14,792 placed cells
-       (SIGNOFF PASS, 26 checks). The top on its views routes to 35,711
-       placed cells of its own and signs off (r83, r84), and with its
-       tree built without the views' insertion delay to 35,096 (r86,
-       signed off): 153,432 in all, 9.7% under 170,000, which stays open
-       in the pending row with FIFO_DEPTH at 12. The router paths after
-       routing: granule 0 to instance 7 +362.5 ps, 7 to 0 +410.7 ps
-       (r86; +357.0 and +433.2 ps in r83).
+       placed), r57 (188,796 placed cells in all), r58 (the partition at
+       FIFO_DEPTH 8 holds 15,659 placed cells, and the top testbench's
+       ``scan`` test fails at depths 8 and 10), r73 (183,277) and r81 with
+       r87 (8 x 14,792 + 35,281 = 153,617, 9.6% under 170,000), compared in
+       the Lajes-FGD Design Specification, section 9.2. FIFO_DEPTH stays at
+       12, and the difference to 170,000 is open in the pending row
    * - R12
      - The router estimate put all 1,920 broadcast nets on M6 with LVT flops,
        but M6 holds about 1,000 tracks at the centre cut, and RVT flops give
@@ -221,22 +196,13 @@ not exist yet is marked planned.
        derates, giving about 810 ps and 130 ps of slack. Repeaters are
        budgeted at 5,000 to 9,000.
      - Runs r14 and r19: no global-route overflow, 1,321 nets across the
-       centre cut with M4 at 44.4%, and router paths of +231.5 ps (granule
-       0 to instance 7) and +479.1 ps (7 to 0), on the provisional
-       partition view. On the routed partition's abstract the global route
-       has no overflow and M4 at 52.8% of the cut (run r37). After
-       routing and extraction the router paths have +346.7 ps (granule 0
-       to instance 7) and +382.1 ps (7 to 0) of setup at SS
-       (``8_final.router.txt``, run r40); on the rebuilt top +332.5 ps and
-       +394.0 ps, with M4 at 51.3% of the cut (runs r44 and r45); after
-       the post-route repair and a second route +331.7 ps and +397.1 ps
-       (run r48); on the top rebuilt from placement +364.2 ps and
-       +365.4 ps, with M4 at 55.3% of the cut (run r52); after the
-       post-route repair of r54 +360.8 ps and +366.5 ps; on the clean
-       rebuild r57 +368.6 ps and +350.7 ps; on the top of the flow with
-       the scan order by clock net and the r81 partition +357.0 ps and
-       +433.2 ps, with M4 at 54.3% of the cut at its global route (run r83),
-       and +362.5 ps and +410.7 ps with M4 at 52.6% (run r86)
+       centre cut with M4 at 44.4%, on the provisional partition view.
+       After routing and extraction the router paths have +351.5 ps of
+       setup at SS from granule 0 to instance 7 and +403.1 ps from 7 to 0,
+       with M4 at 54.0% of the cut at global route (``8_final.router.txt``,
+       run r87). The routed tops of runs r40, r45, r48, r52, r54, r57, r83
+       and r86 read between +331.7 and +368.6 ps on the first path and
+       between +350.7 and +433.2 ps on the second
    * - S1
      - The frame carried 656,640 payload bits of 696,320, which takes
        105.44 Gb/s at the nominal 111.81 Gb/s, while an OTUC slice supplies

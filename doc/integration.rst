@@ -44,9 +44,9 @@ The block has three clock inputs, listed below.
 Inside the block ``core_clk`` has a balanced tree of about 450 ps insertion,
 at most 595 ps, with 100 ps of skew across all sinks. Each ``tx_clkN`` has at
 most 350 ps of insertion and 80 ps of skew inside its partition. Across
-both routed levels the ``core_clk`` sinks reach at most 585.7 ps at SS, with
-97.2 ps of skew as the Lajes-FGD Design Specification, section 5.1, defines
-it (run r62).
+both routed levels the ``core_clk`` sinks reach at most 566.9 ps at SS, with
+79.0 ps of skew as the Lajes-FGD Design Specification, section 5.1, defines
+it (run r87).
 
 3. Resets
 =========
@@ -213,9 +213,10 @@ analysis must be repeated with the chip's own points.
 
 The block keeps its static IR drop within 3% of the supply on each rail, 2%
 in the top grid and 1% inside each partition. The sign-off power figure
-behind it gives each SRAM 8.86 mW and each partition 7.07 mW (run r41),
-at the sign-off's default activity. The drop of the chip's own grid and
-bumps comes on top of it.
+behind it is 224.4 mW at TT on the top testbench's sustained workload (run
+r87). Each partition counts in it with the 6.82 mW of its own sign-off run,
+and each SRAM with 5.87 mW from its Liberty view. The drop of the chip's
+own grid and bumps comes on top of it.
 
 8. Pins
 =======
@@ -258,7 +259,7 @@ and last flop kept in place, so a tester sees each flop at a position that
 the final netlist, not the placement, gives. The chains are listed below,
 as traced and shifted by ``make check-scan`` on the final netlists of the
 routed top and partition (runs r40 and r34, and with the same lengths on
-r83 and r81, run r85).
+r83 and r81, run r85, and on r87).
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -842,9 +842,9 @@ corrected with the measured figures, and nothing is padded or cut.
 9.2 Measured size
 -----------------
 
-FIFO_DEPTH is set at 12, the top of the accepted range. The partition's
-measured cells are given below against the plan, with the run that gave
-each figure.
+FIFO_DEPTH is 12, the top of the accepted range. The partition's measured
+cells are given below against the plan. The figures after placement come
+from the routed partition of run r81.
 
 .. list-table:: Cells of ``fgd_framer``
    :header-rows: 1
@@ -857,7 +857,7 @@ each figure.
    * - Synthesized logic and flops with scan
      - 16,500 (3,900 flops)
      - 14,042 (3,796 flops)
-     - r09
+     - r09, r81
    * - FIFO of 12 entries, within the line above
      - 3,960 (330 an entry)
      - 6,130 (511 an entry)
@@ -869,26 +869,22 @@ each figure.
    * - Placed before the clock tree, synthesis buffers replaced
      -
      - 13,478
-     - r09
+     - r81
    * - Clock tree
      - 800, with port buffers
      - 472
      - r81
    * - Repair buffers after routing, hold buffers included
      - 1,000
-     - 1,420 (4,985 in r34)
+     - 1,420 (667 of them ``HB4xp67``)
      - r81
    * - Total placed after routing
      - 18,300
-     - 14,792 (18,357 in r34)
+     - 14,792
      - r81
 
-The cells of the top's own logic are given below in the same way, from the
-placement on the provisional outline (runs r10 to r19), from the global
-route on the routed partition's abstract (run r37) and from the routed top
-(run r40, and run r57 after its post-route repair); r40's global-route
-stage repairs hold twice at a 12 ps margin and so holds 1,443 more hold
-buffers than r37.
+The top's own cells are given below in the same way, from its routed
+database of run r87, partitions, SRAMs, taps and fill aside.
 
 .. list-table:: Cells of ``lajes_fgd``, partitions and SRAMs aside
    :header-rows: 1
@@ -898,105 +894,74 @@ buffers than r37.
      - Planned
      - Measured
      - Run
-   * - Synthesized logic and flops with scan, synthesis buffers aside
+   * - Logic and flops with scan, tie cells included
      - 14,000 (4,600 flops)
-     - 21,654 (4,892 flops)
-     - r10
-   * - Repair buffers, hold buffers on SRAM and scan inputs included
+     - 23,113 (4,954 sequential cells)
+     - r87
+   * - Repair buffers, crossbar repeaters and hold buffers on SRAM and
+       scan inputs included
      - 7,500 to 12,800
-     - 17,753
-     - r57
+     - 10,996
+     - r87
    * - Clock tree, balance buffers included
      - within 2,500, with the ports
-     - 1,073
-     - r57
-   * - Total placed, fill and taps aside
+     - 1,172
+     - r87
+   * - Total placed after routing
      - 24,000 to 29,300
-     - 41,940
-     - r57
+     - 35,281
+     - r87
 
-The measured total is 8 x 18,357 + 41,940 = 188,796 placed cells after
-routing and the post-route repair (run r57, the clean rebuild; 185,087
-after the first route, r40), against the planned 170,400 to 175,700. Hold
-buffers make most of the difference at both levels, because nearly every
-scan input needs one at the fast corner. The post-route repair's hold
-margin on the ingress ports and scan inputs added 1,334 cells at 20 ps
-(r54) and 768 more at 30 ps (r57).
+The measured total is 8 x 14,792 + 35,281 = 153,617 placed cells, 9.6%
+under 170,000 and below the planned 170,400 to 175,700.
 
 The plan over-counted the partition's logic. Its FIFO costs 511 cells an
-entry instead of 330, because the 160 flops of an entry drive a 12-to-1 read
-mux and the scan flop gives only QN, which adds an inverter for about one bit
-in four. That adds about 2,170 cells, but the rest of the partition is 4,630
-cells smaller than planned, so the partition synthesizes 2,460 cells below
-the plan. Its hold buffers take that back, and the routed partition ends 57
-cells above the plan. The top's own logic is 7,650 cells above its estimate,
-and its repair and hold buffers lie at the top of their planned range.
+entry instead of 330, because the 160 flops of an entry drive a 12-to-1
+read mux and the scan flop gives only QN, which adds an inverter for about
+one bit in four. The rest of the partition is 4,630 cells smaller than
+planned. The top's own logic is about 9,100 cells above its estimate, and its
+repair buffers lie within their planned range.
 
-FIFO_DEPTH is 12 in the frozen RTL. A depth of 8 comes nearest to 170,000:
-the partition routed at that depth holds 15,659 placed cells (run r58), which
-would put the total near 166,400 with the top unchanged. Depths 8 and 10 fail
-the top testbench's ``scan`` test, however. In test mode an instance reads
-faster than it is written and starts reading at a fill of FIFO_DEPTH - 2
-words, so it sends 8 words at depth 8 and 24 at depth 10 before it
-underflows, where the test requires row 0 (34 words) to leave exact. Depth
-12 sends 37. FIFO_DEPTH therefore stays at 12, and the excess over 170,000
-is open. Nothing is padded and no function is cut.
+Hold buffers make the difference between earlier builds and this one. A
+chain link is a flop's ``QN`` wired straight to the next ``SI``, and hold
+on it is timed from the launching flop's early clock path to the capturing
+flop's late one. Between two flops on one clock net the common path removes
+that difference, so each scan run is ordered by clock net after the tree
+and keeps its lockup latches and its ends in place. Every hold repair also
+uses the kit's ``HB4xp67``, which gives about three times the delay of
+``BUFx2`` at FF. The table below gives the placed total of the builds that
+changed it.
 
-The hold repair inserts ``BUFx2`` cells, because the flow's dont-use list
-keeps every weak cell out, the kit's hold buffers included. Allowed to use
-``HB4xp67``, which gives about three times the delay at FF, the partition
-routes to 17,443 placed cells, 914 fewer (run r64), and passes every
-sign-off check but the comparison with the recorded figures (run r66).
-Across both levels that would give about 178,500 placed cells (estimate).
-The top on that partition's views misses setup at its ``scan_out`` ports
-(run r68), because the partition's budget for ``scan_out`` (section 8.2)
-does not see the top's route to them and the hold repair put a hold
-buffer on that path. With a budget taken from the top's port and route
-(720 ps) the partition routes to 17,461 cells but misses hold by 9.4 ps
-after routing (run r70). The top's own hold repairs with ``HB4xp67``
-route it to 36,421 cells (41,940), 183,277 in all, but flat timing then
-misses functional setup at SS by 3.9 ps at three ingress registers
-(run r69), which a Vt stage held to flat timing's later reference closes
-(run r73, flat setup +8.7 ps). The top's part is in the design since r73
-and signed off in run r74, so the total is 8 x 18,357 + 36,421 = 183,277
-placed cells. The partition's part is not in the design.
+.. list-table:: Placed total of the full design
+   :header-rows: 1
+   :widths: 16 20 20 44
 
-A post-route hold repair stage in the partition's flow, as the top has,
-closes the 9.4 ps: the partition then signs off with 17,518 placed cells
-(run r75). Most of its hold buffers drive scan inputs: a chain link is a
-flop's ``QN`` wired straight to the next ``SI``, and hold on it is timed
-from the launching flop's early clock path to the capturing flop's late
-one. Between two flops on one clock net the common path removes that
-difference; across clock nets it exceeds the link's clock to output. On
-r70's placement after the tree no link within one clock net needed a hold
-buffer and 1,785 of 3,275 links across nets did (run r76). With each scan
-run ordered by clock net after the tree, the lockup latches and the
-chains' ends kept in place, the partition signs off with 14,818 placed
-cells and 695 hold buffers (run r76), and the scan shift check passes with
-it. The top's tree stage gains less from the same order (1,667 hold
-buffers against 2,198, run r77), since its hold buffers sit mostly on SRAM
-and ingress paths. Eight r76 partitions and the r73 top would hold about
-154,965 placed cells (estimate). Neither partition is in the design until
-the top is built and signed off on its views; the first such top (run r78,
-on r75) stopped at its global-route repair on congestion of the
-incremental router, which a whole global route of the same database does
-not show, and the next, on r76, inside its setup repair on an edge-usage
-underflow of the same router (run r79); without incremental routing the
-stage runs through (run r80).
+   * - Run
+     - Partition
+     - Top
+     - Change
+   * - r57
+     - 18,357
+     - 41,940
+     - Hold repair with ``BUFx2`` only, 188,796 in all
+   * - r73
+     - 18,357
+     - 36,421
+     - The top's hold repairs with ``HB4xp67``, 183,277 in all
+   * - r81, r87
+     - 14,792
+     - 35,281
+     - Both levels with ``HB4xp67`` and scan runs ordered by clock net,
+       153,617 in all
 
-These changes are in the flow since run r81: the partition with the kit's
-hold buffers, the 720 ps ``scan_out`` budget, its scan runs ordered by
-clock net after the tree (the flops of one net in their stitched order)
-and a post-route hold repair routes to 14,792 placed cells (1,420 repair
-buffers, 667 of them ``HB4xp67``) and signs off (run r81). The top on
-its views, with its own scan order and its global-route repair on whole
-global routes, routes to 35,711 placed cells of its own and signs off
-(runs r83 and r84); with its tree built without the views' insertion
-delay, which brings flat insertion within 595 ps, to 35,096 (run r86,
-signed off): 8 x 14,792 + 35,096 = 153,432 placed cells, 9.7% under
-170,000.
-Below 170,000 the total would still come nearest to it at FIFO_DEPTH 12,
-the top of the accepted range, so the depth stays.
+FIFO_DEPTH stays at 12. Below 170,000 the total comes nearest to it at the
+deepest FIFO, and 12 is the top of the accepted range. Depths 8 and 10
+would also fail the top testbench's ``scan`` test (run r58). In test mode
+an instance reads faster than it is written and starts reading at a fill
+of FIFO_DEPTH - 2 words, so it sends 8 words at depth 8 and 24 at depth 10
+before it underflows, where the test requires row 0 (34 words) to leave
+exact. Depth 12 sends 37. Nothing is padded and no function is cut, so the
+difference to 170,000 stays open.
 
 10. Verification and sign-off
 =============================
