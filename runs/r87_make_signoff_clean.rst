@@ -34,10 +34,12 @@ at 03:13 with every step passed::
 2. Partition
 ============
 
-The partition's netlist, DEF, LEF, Liberty views and every report are
-byte-identical to those of r81. Its SPEF differs only in the date line,
-and its GDS geometry has the same digest. Its sign-off (23 min at 4 jobs)
-gives r81's figures to the last digit, SIGNOFF PASS, 26 checks.
+The partition's final netlist and DEF, its LEF and Liberty views and every
+stage report are byte-identical to those of r81 (the synthesized netlist
+differs only in the source paths that it carries). Its SPEF differs only
+in the date line, and its GDS geometry has the same digest. Its sign-off
+(23 min at 4 jobs) gives every figure of r81 but the simulation time,
+SIGNOFF PASS, 26 checks.
 
 3. Top synthesis
 ================
@@ -55,11 +57,11 @@ at different paths, synthesized on the provisional views, gave identical
 netlists apart from the source paths, so the difference comes from the
 view.
 
-The synthesis signature now also counts ``fgd_framer_slow.lib``, so the
-top is rebuilt from synthesis whenever that view changes. A signature only
-decides whether a stage runs again, and in an empty build folder every
-stage runs, so the design of this run is the one that the changed flow
-builds from a clean checkout.
+The synthesis signature now also counts ``fgd_framer_slow.lib`` (commit
+82c1bd7), so the top is rebuilt from synthesis whenever that view changes.
+A signature only decides whether a stage runs again, and in an empty build
+folder every stage runs, so the changed flow builds the design of this run
+from a clean checkout at the same thread counts. That build was not run.
 
 4. Top figures
 ==============
@@ -127,8 +129,17 @@ The table below gives the top of r86 against that of r87.
 
 The latest top sinks of core_clk are the eight ``gate_disable`` flops
 beside the regional gates, at 554.1 ps (late, SS) against 516.5 ps in
-r86. They set the top branch's flat skew of 61.0 ps (r86: 27.3 ps). Why
-the tree reaches them later in this build was not traced.
+r86. They set the top branch's flat skew of 61.0 ps (r86: 27.3 ps). The
+clock path of ``gate_disable[0]`` was traced in both builds at SS: in r86
+its leaf buffer drives it directly (54.3 ps of slew at the pin), and in
+r87 the post-route stage's clock-pin slew repair has put a repeater
+between them (``clock_repeater_020343``, ``BUFx12f``, 43.0 ps with the
+wire before it), which adds about 36 ps. The other seven flops were not
+traced. Flat skew stays within its limit, so the flow was left as it is::
+
+    clkbuf_6_16__f_clock_top_17510/Y (BUFx12f_ASAP7_75t_L)   25.6  1375.0
+    clock_repeater_020343/Y (BUFx12f_ASAP7_75t_L)            43.0  1418.0
+    u_clock_root.gate_disable[0]$_SDFF_PP0_/CLK               0.9  1418.9
 
 5. Sign-off and own checks
 ==========================
@@ -211,4 +222,7 @@ SIGNOFF PASS at both levels and every project check passed, on 8 x 14,792
 about 170,000. The hand-off views, pictures and figures of the project
 now come from this run. The sign-off figures were recorded again from its
 databases by ``signoff run signoff/lajes_fgd.toml -j 8 --record`` in a
-second clone of 6c62e12 on the same build folder (@RECORD@).
+second clone of 6c62e12 on the same build folder (02:58 to 03:33, SIGNOFF
+PASS, 28 checks, record not applicable while it writes): 17 figures
+written, of which cell area, hold and setup slack, power and wire length
+changed from r86's.

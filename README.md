@@ -63,6 +63,9 @@ by clock net after the tree, repairs the top at global route on whole
 global routes, and builds the top's tree without the views' insertion
 delay (runs r83 and r86).
 
+CI of commit edd12c1 (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 10 minutes.
+
 Open, in `signoff/pending` with its figure:
 
 * the placed total, 153,617 (8 x 14,792 + 35,281) against about 170,000:
