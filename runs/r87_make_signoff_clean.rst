@@ -148,7 +148,9 @@ The top's sign-off ran in the same ``make signoff`` (``-j 4``, 65 min),
 with the partition's run of section 2 beside it: SIGNOFF PASS, 29 checks
 passed; not applicable: lock (the clone has no lock beside it), frozen,
 antenna, rebuilt, faults. Its record item compares the figures with those
-of r86 in ``runs/signoff.csv`` and passes 19 of 19.
+of r86 in ``runs/signoff.csv`` and passes 19 of 19. The lock item passes
+in the working checkout at 085ae73 (``signoff run --only lock`` on both
+levels).
 
 .. list-table:: Sign-off figures of lajes_fgd, r86 and r87
    :header-rows: 1

@@ -31,8 +31,8 @@ both sign-off runs and every project check, and passed all 11 steps in
 * the partition `fgd_framer`: SIGNOFF PASS, 26 checks: setup +44.4 ps at
   SS, hold +3.5 ps at FF, 14,792 placed cells, power 6.820 mW, IR drop
   0.33%, drc 0 violations, lvs, port skew 21.7 ps, coverage 100% and 100%,
-  mutants 93.3% and 95%. Its databases and views are byte for byte those
-  of run r81;
+  mutants 93.3% and 95%. Its netlist, DEF and views are those of run r81,
+  and its GDS and SPEF differ from r81's only in their dates;
 * the top `lajes_fgd` on those views: SIGNOFF PASS, 29 checks: setup
   +21.6 ps at SS, hold +8.6 ps at SS and +10.9 ps at FF (the worst of both
   modes and three corners), drc 0 violations, lvs, electrical, clocks
@@ -53,7 +53,7 @@ r83, made on an earlier slow view of the partition, because the top's
 synthesis stage counted only the partition's LEF. That stage now also
 counts the partition's slow view, which synthesis reads. A signature
 decides only whether a stage runs again, so from an empty build folder the
-flow of main builds r87's design.
+flow of main builds r87's design (reasoned, not run on that commit).
 
 The flow on main since commit b749977 (record
 runs/r81_fgd_framer_rewritten_flow.rst) gives the partition a 720 ps
@@ -63,8 +63,9 @@ by clock net after the tree, repairs the top at global route on whole
 global routes, and builds the top's tree without the views' insertion
 delay (runs r83 and r86).
 
-CI of commit edd12c1 (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 10 minutes.
+CI of commit 085ae73 (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 8 minutes; the commit after it changes only this page
+and a run record.
 
 Open, in `signoff/pending` with its figure:
 
