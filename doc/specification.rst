@@ -844,7 +844,7 @@ corrected with the measured figures, and nothing is padded or cut.
 
 FIFO_DEPTH is 12, the top of the accepted range. The partition's measured
 cells are given below against the plan. The figures after placement come
-from the routed partition of run r81.
+from the routed partition of run r81, which run r87 built again unchanged.
 
 .. list-table:: Cells of ``fgd_framer``
    :header-rows: 1
