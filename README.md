@@ -63,9 +63,8 @@ by clock net after the tree, repairs the top at global route on whole
 global routes, and builds the top's tree without the views' insertion
 delay (runs r83 and r86).
 
-CI of commit 085ae73 (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 8 minutes; the commits after it change only this
-page, a run record and the specification.
+CI of commit 54709c4 (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 8 minutes; the commit after it changes only this line.
 
 Open, in `signoff/pending` with its figure:
 
