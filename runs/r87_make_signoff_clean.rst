@@ -61,7 +61,11 @@ The synthesis signature now also counts ``fgd_framer_slow.lib`` (commit
 82c1bd7), so the top is rebuilt from synthesis whenever that view changes.
 A signature only decides whether a stage runs again, and in an empty build
 folder every stage runs, so the changed flow builds the design of this run
-from a clean checkout at the same thread counts. That build was not run.
+from a clean checkout at the same thread counts. That whole build was not
+run. Its synthesis stage was: ``make lajes_fgd-synth`` in a clone of
+commit 96d410c on this run's partition views counted ``fgd_framer_slow.lib``
+in its signature and gave this run's netlist, identical apart from the
+source paths.
 
 4. Top figures
 ==============

@@ -32,7 +32,7 @@ both sign-off runs and every project check, and passed all 11 steps in
   SS, hold +3.5 ps at FF, 14,792 placed cells, power 6.820 mW, IR drop
   0.33%, drc 0 violations, lvs, port skew 21.7 ps, coverage 100% and 100%,
   mutants 93.3% and 95%. Its netlist, DEF and views are those of run r81,
-  and its GDS and SPEF differ from r81's only in their dates;
+  its GDS has r81's geometry, and its SPEF differs only in the date line;
 * the top `lajes_fgd` on those views: SIGNOFF PASS, 29 checks: setup
   +21.6 ps at SS, hold +8.6 ps at SS and +10.9 ps at FF (the worst of both
   modes and three corners), drc 0 violations, lvs, electrical, clocks
@@ -53,7 +53,8 @@ r83, made on an earlier slow view of the partition, because the top's
 synthesis stage counted only the partition's LEF. That stage now also
 counts the partition's slow view, which synthesis reads. A signature
 decides only whether a stage runs again, so from an empty build folder the
-flow of main builds r87's design (reasoned, not run on that commit).
+flow of main builds r87's design. Its synthesis stage, run again on r87's
+partition views, gave r87's netlist; the whole build was not run again.
 
 The flow on main since commit b749977 (record
 runs/r81_fgd_framer_rewritten_flow.rst) gives the partition a 720 ps
@@ -64,7 +65,8 @@ global routes, and builds the top's tree without the views' insertion
 delay (runs r83 and r86).
 
 CI of commit 54709c4 (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 8 minutes; the commit after it changes only this line.
+passed, 0 failed, in 8 minutes; the commits after it change only this page
+and a run record.
 
 Open, in `signoff/pending` with its figure:
 
