@@ -89,8 +89,8 @@ r85,85b2ebb,lajes_fgd,flat,13.3,,5.9,,,,,"own checks on r83 and r81: make check-
 r86,f5de939,lajes_fgd,final,14.2,0.0,4.2,0,0,35096,,"top from the tree stage on a copy of r83's build (worktree at f5de939, merged): tree builder with -no_insertion_delay and a placement estimate before each SRAM clock buffer; no latency-balance buffers, branch balance target 490.7 ps (552.9), 231+94 balance buffers, 1510 hold buffers, setup +11.9 hold +1.3; groute 280 electrical and 513+80 hold buffers, no overflow, -1.9/-2.2; eco 913 new or resized, reroute 0 violations in 35 min; Vt 8 swaps, -0.7 to +14.2; final setup +14.2 hold +4.2; core_clk 441.5 to 485.3 ps at SS; router paths +362.5 and +410.7 ps; 153432 placed cells in all; record runs/r86_lajes_fgd_no_insertion_delay.rst"
 r86,f5de939,lajes_fgd,signoff,14.2,,4.2,0,0,35096,4975.6,"whole signoff run -j 8 --record on r86 with r81's run in build/signoff/fgd_framer: SIGNOFF PASS, 29 checks, 37 min; setup +14.2 ps SS hold +4.2 ps FF power 224.3 mW ir 1.49% drc 0 port skew 12.5 ps clock-pin slew 50.7 ps wire 650946 um"
 r86,f5de939,lajes_fgd,flat,22.7,,4.2,,,,,"own checks on r86 and r81 all pass: flat timing core_clk insertion 551.3 ps SS (618.9 in r83) 342.6 FF, skew 71.2 SS 69.3 FF, setup +22.7 hold +9.0 SS, hold +4.2 FF, shift passes; check-skew-lajes_fgd insertion 529.0 SS 312.6 FF, spreads 12.4/10.7 and 11.9/12.7; check-scan 16 chains 35288 flops; check-slvt 0%; check-x; check-floorplan-lajes_fgd 16 rules"
-r87,6c62e12,fgd_framer,final,45.1,0.0,3.8,0,0,14792,,"make signoff from a clean clone of 6c62e12 (/var/cache/release-s17, empty build folder, 4 threads, 12 for the post-route reroute): layout step 3090 s; netlist, DEF, LEF, Liberty views and every report byte-identical to r81, SPEF only its date line, GDS geometry digest the same; record runs/r87_make_signoff_clean.rst"
-r87,6c62e12,fgd_framer,signoff,44.4,,3.5,0,0,14792,2527.0,"signoff run -j 4 within make signoff: SIGNOFF PASS, 26 checks, 23 min; every figure as r81's"
+r87,6c62e12,fgd_framer,final,45.1,0.0,3.8,0,0,14792,,"make signoff from a clean clone of 6c62e12 (/var/cache/release-s17, empty build folder, 4 threads, 12 for the post-route reroute): layout step 3090 s; final netlist, DEF, LEF, Liberty views and every stage report byte-identical to r81 (synthesized netlist only its source paths), SPEF only its date line, GDS geometry digest the same; record runs/r87_make_signoff_clean.rst"
+r87,6c62e12,fgd_framer,signoff,44.4,,3.5,0,0,14792,2527.0,"signoff run -j 4 within make signoff: SIGNOFF PASS, 26 checks, 23 min; every figure as r81's but the simulation time"
 r87,6c62e12,lajes_fgd,final,20.9,0.0,8.6,0,0,35281,,"top from synthesis within make signoff (layout step 5825 s): synthesized netlist differs from r83's (28171.6 um2 against 28172.2; r83 was synthesized and placed on the slow view of r81's first post-route start, which the synthesis signature did not count); placement setup +27.5 ps; tree 2534 scan inputs reconnected over 918 run nets, target 490.7 ps, 233+93 balance buffers, 1525 hold buffers, +10.5/+0.6; groute 0 overflow 735577 um, 266 buffers in 7 nets, 606+78 hold buffers, +8.2/-4.6; eco before +28.7/-8.1, 976 new or resized (422 HB4xp67), reroute 9570 1730 1337 32 4 4 0 violations in 37 min peak 32.1 GB; Vt 5 swaps +19.9 to +20.9; core_clk 448.5 to 515.9 ps SS, 257.0 to 316.5 FF; router paths +351.5 and +403.1 ps; 153617 placed cells in all"
 r87,6c62e12,lajes_fgd,signoff,21.6,,8.6,0,0,35281,4991.0,"signoff run -j 4 within make signoff with the partition's run beside it: SIGNOFF PASS, 29 checks, 65 min; setup +21.6 ps SS hold +8.6 ps SS (+10.9 FF) power 224.4 mW ir 1.45% drc 0 port skew 14.3 ps clock skew 67.5 ps clock-pin slew 49.1 ps wire 650897 um coverage 97.9/98.1 mutants 86.7/95; record 19 of 19 against r86's figures"
 r87,6c62e12,lajes_fgd,flat,14.7,,8.6,,,,,"own checks within make signoff, each with its self-test, all pass: flat timing core_clk insertion 566.9 ps SS 357.6 FF, skew 79.0 SS 76.6 FF, top branch 61.0 ps SS (the eight gate_disable flops latest, 554.1 ps), setup +14.7 hold +8.6 SS, hold +10.0 FF, shift passes, gate enables +379.9 setup +361.6 hold at least; check-skew-lajes_fgd insertion 554.1 SS 339.9 FF, spreads 11.6/10.1 and 11.7/10.5; check-scan 16 chains 35288 flops; check-slvt 0%; check-x; both floorplan checks; handoff collected"
