@@ -65,8 +65,8 @@ global routes, and builds the top's tree without the views' insertion
 delay (runs r83 and r86).
 
 CI of commit 54709c4 (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 8 minutes; the commits after it change only this page
-and a run record.
+passed, 0 failed, in 8 minutes; the commits after it change only this page,
+the run table and a run record.
 
 Open, in `signoff/pending` with its figure:
 
