@@ -130,10 +130,10 @@ set_false_path -hold \
 
 # Transmit reset state into the sts_tx_ready synchronizer
 set_max_delay -ignore_clock_latency $core_period \
-    -from [get_pins {u_tx_reset_sync.u_stage2/CLK}] -to [get_pins {u_tx_ready_sync.meta*/D}]
+    -from [get_pins {u_tx_reset_sync.q*/CLK}] -to [get_pins {u_tx_ready_sync.meta*/D}]
 # No hold check between asynchronous clocks
 set_false_path -hold \
-    -from [get_pins {u_tx_reset_sync.u_stage2/CLK}] -to [get_pins {u_tx_ready_sync.meta*/D}]
+    -from [get_pins {u_tx_reset_sync.q*/CLK}] -to [get_pins {u_tx_ready_sync.meta*/D}]
 
 # Underflow flag into the sts_underflow synchronizer
 set_max_delay -ignore_clock_latency $core_period \
@@ -146,17 +146,17 @@ set_false_path -hold \
 # Resets
 # ----------------------------------------------------------------------------
 
-set tx_reset_pins [get_pins {u_tx_reset_sync.u_stage1/SETN u_tx_reset_sync.u_stage2/RESETN}]
+set tx_reset_pins [get_pins {u_tx_reset_sync.meta*/D}]
 
-# tx_rst_n is asynchronous. Its assertion reaches the transmit reset
-# synchronizer within one core period, and its release is synchronized there.
+# tx_rst_n is asynchronous. Both its edges enter the transmit reset
+# synchronizer, which it reaches within one core period.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports tx_rst_n] -to $tx_reset_pins
-# No hold or removal check on an asynchronous input
+# No hold check on an asynchronous input
 set_false_path -hold -from [get_ports tx_rst_n] -to $tx_reset_pins
 
 # The instance reset also holds the transmit side through the same
 # synchronizer. The bound names the launching clock rather than the port,
 # because core_rst_n is a synchronous input everywhere else.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to $tx_reset_pins
-# No hold or removal check from core_clk into the tx_clk synchronizer
+# No hold check from core_clk into the tx_clk synchronizer
 set_false_path -hold -from [get_clocks core_clk] -to $tx_reset_pins

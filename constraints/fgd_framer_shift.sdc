@@ -88,10 +88,10 @@ set_output_delay {*}$scan_edge -min 0   [get_ports {enc_data[*] enc_valid}]
 # Resets
 # ----------------------------------------------------------------------------
 
-set tx_reset_pins [get_pins {u_tx_reset_sync.u_stage1/SETN u_tx_reset_sync.u_stage2/RESETN}]
+set tx_reset_pins [get_pins {u_tx_reset_sync.meta*/D}]
 
 # tx_rst_n stays asynchronous in shift mode and is bounded as in the
 # functional mode.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports tx_rst_n] -to $tx_reset_pins
-# No hold or removal check on an asynchronous input
+# No hold check on an asynchronous input
 set_false_path -hold -from [get_ports tx_rst_n] -to $tx_reset_pins

@@ -2,7 +2,6 @@
   "top": "fgd_framer",
   "files": [
     "rtl/fgd_sync.sv",
-    "rtl/fgd_reset_sync.sv",
     "rtl/fgd_clock_gate.sv",
     "rtl/fgd_clock_mux.sv",
     "rtl/fgd_cdc_fifo.sv",

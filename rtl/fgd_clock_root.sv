@@ -25,10 +25,12 @@ module fgd_clock_root (
         .clk_out (top_clk)
     );
 
-    fgd_reset_sync u_reset_sync (
-        .clk         (top_clk),
-        .rst_n_async (core_rst_n),
-        .rst_n_sync  (rst_n)
+    // Assertion and release are both synchronized, so the ports that the
+    // reset acts on change only on core_clk edges
+    fgd_sync u_reset_sync (
+        .clk (top_clk),
+        .d   (core_rst_n),
+        .q   (rst_n)
     );
 
     // ------------------------------------------------------------------------

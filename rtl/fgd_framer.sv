@@ -58,13 +58,15 @@ module fgd_framer #(
         .clk_out (tx_side_clk)
     );
 
-    // The instance reset also holds the transmit side, except in test mode
+    // The instance reset also holds the transmit side, except in test mode.
+    // Both edges of the reset pass the synchronizer, so the transmit outputs
+    // and their next values change only on tx_clk edges, in reset too.
     assign tx_reset_async_n = tx_rst_n & (core_rst_n | scan_mode);
 
-    fgd_reset_sync u_tx_reset_sync (
-        .clk         (tx_side_clk),
-        .rst_n_async (tx_reset_async_n),
-        .rst_n_sync  (tx_side_rst_n)
+    fgd_sync u_tx_reset_sync (
+        .clk (tx_side_clk),
+        .d   (tx_reset_async_n),
+        .q   (tx_side_rst_n)
     );
 
     // ------------------------------------------------------------------------
@@ -139,13 +141,19 @@ module fgd_framer #(
     logic         read_enable;
     logic [159:0] read_data;
     logic [4:0]   read_count;
+    logic         write_rst_n;
+
+    // The transmit side enters reset some tx cycles after the instance reset.
+    // The write pointer holds until then, so the words still read are the
+    // ones written and not the entries behind a cleared pointer.
+    assign write_rst_n = core_rst_n | sts_tx_ready;
 
     fgd_cdc_fifo #(
         .DEPTH (FIFO_DEPTH)
     ) u_fifo (
         .scan_en     (scan_en),
         .write_clk   (core_clk),
-        .write_rst_n (core_rst_n),
+        .write_rst_n (write_rst_n),
         .write_valid (write_valid),
         .write_data  (write_data),
         .write_ready (write_ready),
@@ -185,8 +193,26 @@ module fgd_framer #(
     end
 
     // Zero whenever no word is read, in reset too
+    logic [159:0] enc_data_next;
+
+    assign enc_data_next = read_enable ? read_data : 160'd0;
+
     always_ff @(posedge tx_side_clk) begin
-        enc_data <= read_enable ? read_data : 160'd0;
+        enc_data <= enc_data_next;
+    end
+
+    // The encoder is not reset with this side, so the next output values may
+    // change only right after a transmit edge, while the clock is high. The
+    // check starts at the first edge. This flop has no other load and is
+    // removed in synthesis with the assertion.
+    logic tx_clock_seen;
+
+    always_ff @(posedge tx_side_clk) begin
+        tx_clock_seen <= 1'b1;
+    end
+
+    always @(read_enable or enc_data_next) begin
+        assert (tx_side_clk || !tx_clock_seen) else $error("transmit output next value changed between tx_clk edges");
     end
 
     // ------------------------------------------------------------------------

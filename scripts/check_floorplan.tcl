@@ -19,7 +19,6 @@ set keepout_height      30.0
 set keepout_layers      {M1 M2 M3 M4}
 set channel_limit       12.0
 set tolerance           0.06
-set sync_master         DFFASRHQNx1_ASAP7_75t_R
 
 switch $level {
     fgd_framer {
@@ -847,22 +846,17 @@ rule scan_chains [expr {![llength $broken]}] [format "%d of %d chains traced, fl
     [expr {[llength $broken] ? ", [sample $broken]" : ""}]]
 
 set missed {}
-set exempt 0
 set flops  0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_flop $master]} continue
     incr flops
     if {[dict exists $on_chain [$inst getName]]} continue
-    if {[$master getName] eq $sync_master} {
-        incr exempt
-    } else {
-        lappend missed "[$inst getName] ([$master getName])"
-    }
+    lappend missed "[$inst getName] ([$master getName])"
 }
 rule scan_coverage [expr {![llength $missed]}] \
-    [format "%d of %d flops on chains, %d %s exempt, %d missed%s" [dict size $on_chain] $flops \
-        $exempt $sync_master [llength $missed] [expr {[llength $missed] ? " ([sample $missed])" : ""}]]
+    [format "%d of %d flops on chains, %d missed%s" [dict size $on_chain] $flops \
+        [llength $missed] [expr {[llength $missed] ? " ([sample $missed])" : ""}]]
 
 rule scan_lockup [expr {![llength $unlocked]}] \
     "$crossings domain crossings, [llength $unlocked] without a lockup latch[expr {[llength $unlocked] ? " ([sample $unlocked])" : ""}]"

@@ -72,7 +72,7 @@ reason = "FIFO pointers in a Gray sequence that changes one bit at every step, t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tx_reset_sync.u_stage2", "underflow*"]
+from   = ["u_tx_reset_sync.q", "underflow*"]
 reason = "transmit reset state and underflow flag, levels into two-flop synchronizers towards sts_tx_ready and sts_underflow"
 
 [[crossing]]
@@ -85,12 +85,12 @@ scheme   = "reset"
 from     = ["tx_rst_n"]
 gated_by = ["core_rst_n", "scan_mode"]
 modes    = ["func"]
-reason   = "outside transmit reset, asserted asynchronously and released through the transmit reset synchronizer; the instance reset joins it there"
+reason   = "outside transmit reset, asserted and released through the transmit reset synchronizer; the instance reset joins it there"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_tx_reset_sync.u_stage1", "u_tx_reset_sync.u_stage2"]
+to     = ["u_tx_reset_sync.meta"]
 modes  = ["func"]
 reason = "the instance reset, synchronous to core_clk, also holds the transmit side through its reset synchronizer"
 

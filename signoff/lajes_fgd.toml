@@ -83,7 +83,7 @@ lib  = { slow = "$framer_slow", typical = "$framer_typ", fast = "$framer_fast" }
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "outside core reset, asserted asynchronously and released through the core reset synchronizer in the clock root"
+reason = "outside core reset, asserted and released through the core reset synchronizer in the clock root"
 
 [[crossing]]
 scheme = "reset"
@@ -104,7 +104,7 @@ reason = "outside transmit reset of each instance, wired straight to the partiti
 scheme = "other"
 from   = ["u_config.instance_rst_n"]
 to     = ["u_framer*.core_rst_n"]
-reason = "instance reset from the configuration unit into the partition's core_rst_n pin, which the partition releases through its own reset synchronizers; bounded to one core period by the top SDC"
+reason = "instance reset from the configuration unit into the partition's core_rst_n pin, which resets the partition's core side and enters its transmit reset synchronizer; bounded to one core period by the top SDC"
 
 # Each top chain passes through a lockup latch into its partition's scan_in,
 # which the partition's view times against tx_clk. In the functional mode

@@ -19,19 +19,11 @@ set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 # scan_replace crashes on this kit, so each DFFHQNxN is rebuilt as SDFHxN
 # under its own name, pins D, CLK and QN on their old nets. Both cells give
 # QN = !D, and SDFH takes !SI instead while SE is high.
-#
-# The reset synchronizer stages (DFFASRHQNx1) stay as they are. They need
-# the asynchronous set and reset that no scan flop of the kit has.
 set swapped  0
-set kept     {}
 set unknown  {}
 foreach inst [$block getInsts] {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[string match DFFASRHQN* $master]} {
-        lappend kept $name
-        continue
-    }
     if {![regexp {^DFFHQN(x\d)_(ASAP7_75t_\w+)$} $master -> drive suffix]} {
         if {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
             lappend unknown "$name ($master)"
@@ -67,17 +59,6 @@ if {[llength $unknown]} {
 
 global_connect
 
-# ----------------------------------------------------------------------------
-# Record
-# ----------------------------------------------------------------------------
-
-set listing [open $report_dir/4_scan.kept.txt w]
-puts $listing "# Flops left out of the scan chains: reset synchronizer stages, DFFASRHQNx1"
-foreach name [lsort $kept] {
-    puts $listing $name
-}
-close $listing
-
-puts "Scan: $swapped flops swapped, [llength $kept] reset synchronizer stages kept"
+puts "Scan: $swapped flops swapped"
 
 write_db $build_dir/4_scan.odb

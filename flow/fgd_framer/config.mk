@@ -15,8 +15,7 @@ export VERILOG_FILES = $(addprefix $(FGD_ROOT)/rtl/, \
                          fgd_cdc_fifo.sv \
                          fgd_clock_gate.sv \
                          fgd_clock_mux.sv \
-                         fgd_sync.sv \
-                         fgd_reset_sync.sv)
+                         fgd_sync.sv)
 export SDC_FILE      = $(FGD_ROOT)/constraints/fgd_framer_func.sdc
 
 # The SDC holds its periods in variables, so ABC gets the core period here

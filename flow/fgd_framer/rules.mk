@@ -8,7 +8,7 @@ FGD_SETTINGS := $(FGD_FLOW)/settings.tcl
 FGD_SDC_func  := constraints/fgd_framer_func.sdc constraints/fgd_framer_func_scan.sdc
 FGD_SDC_shift := constraints/fgd_framer_shift.sdc
 FGD_RTL      := $(addprefix rtl/, fgd_framer.sv fgd_skid.sv fgd_frame_gen.sv fgd_gearbox.sv \
-                  fgd_cdc_fifo.sv fgd_clock_gate.sv fgd_clock_mux.sv fgd_sync.sv fgd_reset_sync.sv)
+                  fgd_cdc_fifo.sv fgd_clock_gate.sv fgd_clock_mux.sv fgd_sync.sv)
 FGD_COMMON   := $(FLOW_COMMON)/setup.tcl $(FGD_SETTINGS)
 FGD_LATE     := $(FGD_COMMON) $(FGD_FLOW)/corners.tcl $(FLOW_COMMON)/hold_repair.tcl $(FGD_SDC_func)
 FGD_CORNERS  := slow typical fast

@@ -21,7 +21,6 @@ export VERILOG_FILES = $(addprefix $(TOP_ROOT)/rtl/, \
                          fgd_clock_root.sv \
                          fgd_clock_gate.sv \
                          fgd_clock_mux.sv \
-                         fgd_reset_sync.sv \
                          fgd_sync.sv)
 export SDC_FILE      = $(TOP_ROOT)/constraints/lajes_fgd_func.sdc
 

@@ -8,7 +8,7 @@ TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
 TOP_SDC      := constraints/lajes_fgd_func.sdc constraints/lajes_fgd_shift.sdc
 TOP_RTL      := $(addprefix rtl/, lajes_fgd.sv fgd_router.sv fgd_config.sv fgd_staging.sv \
                   fgd_sram_128x64.sv fgd_clock_root.sv fgd_clock_gate.sv fgd_clock_mux.sv \
-                  fgd_reset_sync.sv fgd_sync.sv)
+                  fgd_sync.sv)
 TOP_COMMON   := $(FLOW_COMMON)/setup.tcl $(TOP_SETTINGS)
 # The stages after placement read the functional SDC, and groute_shift the
 # shift SDC as well

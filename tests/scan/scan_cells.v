@@ -81,22 +81,6 @@ module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
     end
 endmodule
 
-// Reset synchronizer stage. RESETN forces QN high and SETN forces it low.
-module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
-    output reg QN;
-    input      D, RESETN, SETN, CLK;
-
-    always @(posedge CLK or negedge RESETN or negedge SETN) begin
-        if (!RESETN) begin
-            QN <= 1'b1;
-        end else if (!SETN) begin
-            QN <= 1'b0;
-        end else begin
-            QN <= ~D;
-        end
-    end
-endmodule
-
 // -----------------------------------------------------------------------------
 // Latches
 // -----------------------------------------------------------------------------
