@@ -51,9 +51,10 @@ it (run r87).
 3. Resets
 =========
 
-Both resets are asynchronous, active low, and synchronized inside the block.
-Their minimum low times are listed below, from the Lajes-FGD Interface
-Specification, section 8. The nanosecond figures are at the nominal clocks.
+Both resets are asynchronous, active low, and synchronized inside the block
+for assertion as well as release. Their minimum low times are listed below,
+from the Lajes-FGD Interface Specification, section 8. The nanosecond figures
+are at the nominal clocks.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -64,17 +65,49 @@ Specification, section 8. The nanosecond figures are at the nominal clocks.
      - Effect
    * - ``core_rst_n``
      - 4 core cycles (3.8 ns)
-     - Resets the core domain and the registers, and restarts every
-       instance together with its transmit side
+     - Resets the core domain and the registers, and stops every instance
+       together with its transmit side
    * - ``tx_rst_n0`` to ``tx_rst_n7``
-     - 8 core cycles and also 2 tx cycles (7.5 ns)
+     - 12 core cycles (11.3 ns)
      - Resets transmit side N and restarts instance N. The other instances
        are not affected
 
-The clocks must run while a reset is low, because the functional flops reset
-synchronously. ``ing_ready`` is low from the first ``core_clk`` edge after
-``core_rst_n`` falls until 3 to 5 core cycles after it rises, and a word that
-was transferred before the reset is lost.
+The clocks must run while a reset is low, because the synchronizers and the
+functional flops reset synchronously. The outputs fall on the edges below,
+counted on each output's own clock from the first rising edge after the
+event (one edge later when the event lands in that edge's setup window).
+
+.. list-table:: Outputs in reset
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Output
+     - Event
+     - Launched low by edge
+     - First sampled low at edge
+   * - ``ing_ready``
+     - ``core_rst_n`` falls
+     - 2nd of ``core_clk``
+     - 3rd of ``core_clk``
+   * - ``sts_valid``
+     - ``core_rst_n`` falls
+     - 3rd of ``core_clk``
+     - 4th of ``core_clk``
+   * - ``encN_valid``
+     - ``tx_rst_nN`` falls
+     - 3rd of ``tx_clkN``
+     - 4th of ``tx_clkN``
+   * - ``encN_valid``
+     - Instance reset of N asserted (stop, restart, write of ``N``)
+     - 3rd of ``tx_clkN``
+     - 4th of ``tx_clkN``
+   * - ``encN_valid``
+     - ``core_rst_n`` falls
+     - 3rd of ``tx_clkN`` after the 3rd of ``core_clk``
+     - 4th of ``tx_clkN`` after the 3rd of ``core_clk``
+
+``ing_ready`` and ``sts_valid`` stay low until 3 to 5 core cycles after
+``core_rst_n`` rises. A word that was transferred before the reset is lost.
 
 4. Source behaviour
 ===================
@@ -85,9 +118,9 @@ was transferred before the reset is lost.
 Every slice enters at the rate of the OTUCn stream, so the enabled instances
 of a group must run from one reference, at one frequency anywhere within
 100 ppm of nominal. Their phases are free. If two enabled instances run at
-clocks 200 ppm apart, the faster one underflows about 0.82 ms after the
-slowest one's staging buffer first fills, and then slips a whole frame to
-rejoin the group.
+clocks 200 ppm apart, the faster one underflows 0.67 to 0.85 ms after the
+group start, as the Lajes-FGD Interface Specification, section 6.3, gives,
+and then slips a whole frame to rejoin the group.
 
 4.2 Ingress link
 ----------------
@@ -96,7 +129,7 @@ The block accepts up to one word in every core cycle. At n = 8 the instances
 drain 0.774 words a core cycle on average, and at smaller n a fraction n/8 of
 that. The source should offer words whenever it holds them. The staging
 buffers fill only while the source runs ahead of the instances, and with them
-full an ingress pause of up to 174 core cycles (164 ns) is absorbed. A source
+full an ingress pause of up to 127 core cycles (120 ns) is absorbed. A source
 that delivers exactly at the slice rate leaves only about 30 core cycles of
 margin. A longer pause underflows the instances, which restart and rejoin the
 group a frame later.
@@ -251,8 +284,7 @@ The shift mode holds ``scan_mode`` and ``scan_en`` at 1 and clocks every flop
 from ``scan_clk``. Each top chain runs through one chain of one partition,
 with a lockup latch where it passes between clock trees. The kit's scan flop
 has only an inverted output, so a chain inverts exactly when it holds an odd
-number of flops. The reset synchronizer flops (two at the top and two in each
-partition) are on no chain. The chains are stitched by location at
+number of flops. The chains are stitched by location at
 placement; after the clock tree each run of flops between two other chain
 elements is ordered by the clock net at the flops' clock pins, its first
 and last flop kept in place, so a tester sees each flop at a position that

@@ -68,7 +68,9 @@ rising edge of the clock given.
      - 1 each
      - n/a
      - Transmit clock of instance N, 698.81 MHz +/- 100 ppm, asynchronous to
-       ``core_clk`` and to each other
+       ``core_clk`` and to each other. It may stop once instance N has been
+       stopped for 16 core cycles, and must run again before a write makes
+       instance N active
    * - ``scan_clk``
      - in
      - 1
@@ -244,7 +246,7 @@ A configuration packet carries one command in the low 64 bits of
 
 Each read packet gives exactly one response: ``sts_valid`` is high for one
 cycle with the register value on ``sts_data``. Responses appear in packet
-order. A response is on ``sts_data`` at the 2nd to 16th rising edge of
+order. ``sts_valid`` is launched high by the 2nd to 16th rising edge of
 ``core_clk`` after the edge that transfers its packet.
 ``sts_data`` is 0 when ``sts_valid`` is low. Writes give no response.
 
@@ -307,13 +309,15 @@ register but set ``EVENTS.packet_error``.
      - 0
      - [7:0] running instances, [15:8] instances that are active or being
        started but not yet running, [16] group started, [17] staged update
-       pending
+       pending. A read transferred at least two cycles after a write that
+       starts an instance shows it in [15:8]; one in the next cycle may not
    * - 0x11
      - ``EVENTS``
      - RW1C
      - 0
      - [7:0] underflow of instance k, [8] packet error. Writing 1 to a bit
-       clears it
+       clears it. An event in the cycle in which a clear of its bit takes
+       effect leaves the bit set
 
 A read of a read-write register returns its last written value, also while
 a staged write is pending. The hardware uses the value of a staged register
@@ -588,12 +592,16 @@ the bound of section 5.4.
 
 An instance that stops being active, and is not made active again by a
 pending write, is stopped: when W reaches the boundary at which the write is
-applied its reset is asserted, its ``encN_valid`` falls within 8 tx cycles,
-and after 16 core cycles its clock gate closes. Because it reads about 112
-granules behind W, its frame ``f - 1`` is cut short, and only the words that it
-sent before the reset are defined (they are correct). The granules of its
-slice that are still in the router are discarded. An instance that is being started when the request
-is withdrawn is stopped at once.
+applied its reset is asserted, its ``encN_valid`` falls within 8 tx cycles
+(section 8 gives the edge), and after 16 core cycles its clock gate closes.
+Because it reads about 112 granules behind W, its frame ``f - 1`` is cut
+short. The words that it sends until ``encN_valid`` falls are the next words
+of that frame and are correct. The granules of its slice that are still in
+the router are discarded.
+
+An instance that only a pending write would start is stopped at once when a
+later write withdraws that request. An active instance that is restarting
+stops at the boundary of the write that makes it inactive.
 
 7.4 Restart
 -----------
@@ -606,8 +614,11 @@ then follows section 7.2. The other instances are not affected.
 8. Resets
 =========
 
-Each clock domain has its own reset. Both reset inputs are asynchronous, are
-synchronised inside the block, and have the minimum low times given below.
+Each clock domain has its own reset. Both reset inputs are asynchronous and
+pass a two-flop synchroniser on the clock that they reset, for assertion as
+well as release, so every output changes only on a rising edge of its own
+clock, also when a reset is asserted. A reset therefore acts only while that
+clock runs.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -618,28 +629,64 @@ synchronised inside the block, and have the minimum low times given below.
    * - ``core_rst_n``
      - 4 core cycles
      - Resets the whole core domain and the registers to their reset values,
-       restarts every instance and, through each instance reset, every
-       transmit side. ``ing_ready`` and ``sts_valid`` are low from the first
-       rising edge of ``core_clk`` after ``core_rst_n`` falls, until 3 to 5
-       core cycles after it rises
+       and stops every instance, whose instance reset also resets its
+       transmit side. ``ing_ready`` and ``sts_valid`` stay low until 3 to 5
+       core cycles after ``core_rst_n`` rises
    * - ``tx_rst_nN``
-     - 8 core cycles (7.6 ns)
-     - Resets transmit side N. ``encN_valid`` is low from the first rising edge
-       of ``tx_clkN`` after ``tx_rst_nN`` falls. The core side of
-       instance N sees it within 5 core cycles and restarts the instance
-       (section 7.4). The other instances are not affected
+     - 12 core cycles (11.3 ns)
+     - Resets transmit side N. The core side of instance N sees the reset
+       within 8 core cycles and restarts the instance (section 7.4). The
+       other instances are not affected
 
-The minimum length of ``tx_rst_nN`` covers the two-flop synchroniser towards
-the core (up to 3 core cycles), the instance control register and the
-instance reset path (2 core cycles), and three cycles of margin, so that the
-transmit side stays in reset until the instance reset holds it. The minimum
-length of ``core_rst_n`` covers the two-flop reset synchroniser with two
-cycles of margin.
+The edges at which each output falls are given below. Edges are counted on
+the output's own clock from the event in the second column, the first edge
+being the first rising edge after it. When the event lands in the setup
+window of that edge, every output falls one edge later. ``sts_data`` is zero
+while ``sts_valid`` is low, and ``encN_data`` while ``encN_valid`` is low.
 
-No port accepts a transfer while the logic behind it is in reset:
-``ing_ready`` is gated by the synchronised core reset, so no transfer
-completes on an edge at which that reset is asserted. A word transferred
-before the reset is lost.
+.. list-table:: Outputs in reset
+   :header-rows: 1
+
+   * - Output
+     - Event
+     - Launched low by edge
+     - First sampled low at edge
+   * - ``ing_ready``
+     - ``core_rst_n`` falls
+     - 2nd of ``core_clk``
+     - 3rd of ``core_clk``
+   * - ``sts_valid``
+     - ``core_rst_n`` falls
+     - 3rd of ``core_clk``
+     - 4th of ``core_clk``
+   * - ``encN_valid``
+     - ``tx_rst_nN`` falls
+     - 3rd of ``tx_clkN``
+     - 4th of ``tx_clkN``
+   * - ``encN_valid``
+     - Instance reset of N asserted (stop, restart, write of ``N``)
+     - 3rd of ``tx_clkN``
+     - 4th of ``tx_clkN``
+   * - ``encN_valid``
+     - ``core_rst_n`` falls
+     - 3rd of ``tx_clkN`` after the 3rd of ``core_clk``
+     - 4th of ``tx_clkN`` after the 3rd of ``core_clk``
+
+The instance reset is launched by a ``core_clk`` edge, by the 3rd after
+``core_rst_n`` falls in a core reset. The words that ``encN_data`` carries
+until ``encN_valid`` falls are the instance's next words and are correct.
+
+The minimum length of ``tx_rst_nN`` covers the transmit reset synchroniser
+(up to 3 tx cycles), the synchroniser towards the core (up to 3 core cycles),
+the instance control register and the instance reset path (2 core cycles),
+and about 2 core cycles of margin, so that the transmit side stays in reset
+until the instance reset holds it. The minimum length of ``core_rst_n``
+covers the two-flop reset synchroniser with two cycles of margin.
+
+No port accepts a transfer while the logic behind it is in reset. The edge
+that launches ``ing_ready`` low is the first edge at which the core domain is
+in reset, so a transfer completes at that edge or earlier, into logic that is
+not yet in reset. Words transferred before the reset are lost.
 
 9. Partition interface
 ======================
@@ -676,7 +723,7 @@ integration.
      - 1
      - core
      - Instance reset, synchronous, active low. Also resets the transmit
-       side through its reset synchroniser
+       side through its two-flop reset synchroniser
    * - ``tx_rst_n``
      - in
      - 1

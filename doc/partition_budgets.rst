@@ -119,7 +119,7 @@ port keeps its budget against ``scan_clk``, at a period of 10 ns.
 
 ``tx_rst_n`` has no input delay. Its path to the transmit reset synchronizer
 is bounded by ``set_max_delay -ignore_clock_latency`` of one core period
-(941.1 ps) and has no hold or removal check. The path from ``core_rst_n`` to
+(941.1 ps) and has no hold check. The path from ``core_rst_n`` to
 the same synchronizer is bounded the same way in the functional mode.
 ``scan_mode`` and ``scan_en`` are held by case analysis in each mode and
 carry no delay.

@@ -164,20 +164,30 @@ FIFO_DEPTH, which only absorbs the gearbox's burst pattern.
 
 The staging buffer holds 128 granules, and ``ing_ready`` is withdrawn when an
 included instance reaches a fill of 112. While the source keeps ahead of the
-demand, each instance therefore holds about 135 granules of margin (112 in
-staging, 8 in the skid buffer and 12 FIFO words of 1.25 granules). The
-margins that follow from it are given below.
+demand, each instance therefore holds between 110 and 140 granules in its
+staging buffer, skid buffer, gearbox and FIFO, as the Lajes-FGD Interface
+Specification, section 6.3, derives. The margins that follow from the lower
+figure are given below.
+
+An ingress pause is absorbed when the holding lasts until the first word
+after the pause has crossed the pipeline. That refill takes about 14 core
+cycles from the ingress port to the read side of the FIFO: 2 through the
+router, 2 into the SRAM and one before the read may pass it, 3 to the
+partition's ingress register, 2 through the skid buffer and gearbox, and
+about 3 tx cycles through the FIFO's write pointer synchronizer and the
+next read. The pause is counted at the demand within a payload row.
 
 .. list-table:: Margins of the buffers
    :header-rows: 1
    :widths: 50 50
 
    * - Event
-     - Time until an instance runs dry
+     - Margin
    * - Ingress pause, any n
-     - 135 / 0.7740 = 174 core cycles (164 ns)
+     - 110 / 0.7769 - 14 = 127 core cycles (120 ns)
    * - Transmit clocks of a group 200 ppm apart
-     - 135 / (1.1768 x 2e-4) = 573,600 tx cycles (0.82 ms)
+     - The fastest instance runs dry 0.67 to 0.85 ms after the group start
+       (Interface Specification, section 6.3)
    * - Source paced exactly at the slice rate from the group start
      - The skid and FIFO margin only, about 23 granules (30 core cycles)
 
@@ -255,8 +265,8 @@ The partition frames one instance. Its units are listed below.
 
 Kit cells are reached only through wrappers: ``fgd_sram_128x64`` for the
 SRAMs, ``fgd_clock_gate`` for the integrated clock gates, ``fgd_clock_mux`` for
-the scan clock muxes, ``fgd_reset_sync`` for the reset synchronizers and
-``fgd_sync`` for the two-flop level synchronizers.
+the scan clock muxes, and ``fgd_sync`` for the two-flop synchronizers of
+levels and resets.
 
 3.3 Pipeline depths
 -------------------
@@ -430,20 +440,27 @@ mux and each partition's transmit clock mux.
 5.4 Resets
 ----------
 
-``core_rst_n`` passes through one ``fgd_reset_sync`` at the top. Its output
-resets the core domain and drives every instance reset. Functional flops use
-synchronous resets, because the kit's scan flops have no asynchronous reset.
+``core_rst_n`` passes through one two-flop synchronizer at the top, for its
+assertion as well as its release. Its output resets the core domain and
+drives every instance reset. Functional flops use synchronous resets, because
+the kit's scan flops have no asynchronous reset. Because the reset reaches
+the logic only through the synchronizer's last flop, every output and every
+flop that drives one changes only on a clock edge when a reset is asserted.
 The configuration unit holds one registered instance reset for each instance,
 which resets the staging column and drives the partition's ``core_rst_n`` pin.
 
-Inside the partition the transmit side is reset by its own ``fgd_reset_sync``
-on ``tx_clk``, asserted by ``tx_rst_n`` or by the instance reset. The core side
-learns that the transmit side is out of reset through an ``fgd_sync``
-(``sts_tx_ready``), and treats a transmit reset as an instance restart.
-``ing_ready`` is gated by the synchronized core reset, so no transfer
-completes on an edge at which that reset is asserted. The minimum reset
-lengths and their derivation are given in the Lajes-FGD Interface
-Specification, section 8.
+Inside the partition the transmit side is reset by its own two-flop
+synchronizer on ``tx_clk``, from ``tx_rst_n`` or the instance reset. It
+enters reset up to 3 tx cycles after the instance reset, so the FIFO's write
+pointer is held until the core side sees the transmit side in reset
+(``sts_tx_ready`` low). The words still read in that time are the ones that
+were written, and the read side never sees a pointer that was cleared under
+it. The core side learns that the transmit side is out of reset through the
+same ``sts_tx_ready`` and treats a transmit reset as an instance restart.
+``ing_ready`` is gated by the synchronized core reset, so the edge that
+launches it low is the first at which the core domain is in reset. The
+minimum reset lengths, the edges at which each output falls and their
+derivation are given in the Lajes-FGD Interface Specification, section 8.
 
 6. Modes, scan and clock gating
 ===============================
@@ -452,12 +469,8 @@ The functional mode holds ``scan_mode`` and ``scan_en`` at 0. The shift mode
 holds both at 1, clocks every flop from ``scan_clk`` and opens every clock
 gate through its test enable, which is ``scan_en``.
 
-Every flop is a scan flop except the two cells of each ``fgd_reset_sync``,
-which need the kit's asynchronous-reset flop (``DFFASRHQNx1``), which has no
-scan twin. These are one synchronizer at the top for ``core_rst_n`` and one in
-each partition for the transmit reset, 18 cells in all, and each is listed as
-non-scan with that reason. The scan flop (``SDFHx1``) has only an inverted
-output, so the chains invert.
+Every flop is a scan flop, the reset synchronizers included. The scan flop
+(``SDFHx1``) has only an inverted output, so the chains invert.
 
 The chains are given below. Each top chain passes through one partition chain
 and a sixteenth of the top's own flops.
