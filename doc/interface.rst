@@ -171,9 +171,16 @@ words and packets are handled strictly in the order in which they are
 transferred.
 
 The block can accept one word in every core cycle. ``ing_ready`` falls only
-while a staging buffer is near full (section 6.2), while the core logic is in
-reset, and at n < 8, where the router deals n granules a cycle and so takes
-n/8 of a word a cycle on average.
+in the cases below:
+
+* while a staging buffer is near full (section 6.2);
+* while the core logic is in reset (section 8);
+* at n < 8, where the router deals n granules a cycle and so takes n/8 of a
+  word a cycle on average;
+* after a write of ``N``, whatever the new n, while the words transferred
+  before the write are still dealt at the old n. It is then low for at most
+  ``ceil(8 / n) - 1`` cycles after the edge that transfers the packet, with
+  n the old value (7 at n = 1), as it would be after a data word.
 
 3. Stream, slices and instances
 ===============================
@@ -185,7 +192,10 @@ The data words of a group form one stream of 16-byte granules, granule 0 of a
 word first. Stream granule s (counted from the group start, section 3.3)
 belongs to slice ``s mod n`` and has slice granule index ``s div n``. All
 slices share one slice granule index space, and ``W`` counts the indices whose
-granules have been dealt to the staging buffers.
+granules have been dealt to the staging buffers. W reaches every index whose
+last granule is in a data word at most ``floor(16 / n)`` core cycles after
+the edge that transfers that word (2 at n = 8, 16 at n = 1). Configuration
+packets between the words do not delay it.
 
 3.2 Calendar and active instances
 ---------------------------------
@@ -576,7 +586,12 @@ them.
 
 It then starts on the first frame-start event of frame f from a running
 instance. While no instance is running, it starts as soon as W is at least
-``B(f) + 32``, together with every other fixed instance. This also holds when
+``B(f) + 32``, together with every other fixed instance. Its first word then
+leaves on the 3rd rising edge of ``tx_clkN`` after the 13th rising edge of
+``core_clk`` after W reaches ``B(f) + 32``: ``FIFO_DEPTH + 1`` core cycles
+fill the FIFO to its start level, and the write pointer synchroniser and the
+output register take up to 3 tx cycles. That is 16.0 to 17.6 core cycles
+(15.1 to 16.5 ns). This also holds when
 the last running instance stops, underflows or is reset after the fix. The 32 granules are the
 lead that the buffers need against a source that supplies at exactly the slice
 rate: such a source never builds a lead of its own, and within a frame the
