@@ -15,7 +15,8 @@ and the test or run that covers it.
 ===========
 
 Rows R1 to R12 come from that review, rows S1 to S4 from a later reading of
-the same design, and row S5 from the partition's paced-source run. The last
+the same design, row S5 from the partition's paced-source run, and row S6
+from a later reading of the reset paths. The last
 column names the testbench runs (``+test=NAME``),
 the partition bench ``fgd_framer_tb``, the reference model tests, make
 targets, sign-off items and run records (r01 to r51). Every run named there
@@ -124,8 +125,9 @@ not exist yet is marked planned.
      - Minor
      - Each reset has a minimum length that covers its synchronizers and the
        restart handshake in both directions.
-     - ``resets_tx +seed=4``: sixteen pulses of 7.6 ns, two for each
-       instance, at offsets spread over three core cycles, and every
+     - ``resets_tx +seed=4``: sixteen pulses of 11.3 ns, two for each
+       instance, at phases of their own tx clock and at offsets spread over
+       three core cycles, and every
        instance must rejoin. ``resets_core`` ends with all resets together
        at their minimum lengths, the core reset released once before and
        once after the transmit resets
@@ -264,3 +266,29 @@ not exist yet is marked planned.
        granules, 8 runs dry) and ``n5`` with its paced source. The top-level
        run also passes without the lead, by less than 2 granules, so it does
        not show the fault on its own
+   * - S6
+     - ``core_rst_n`` falls half a core cycle after the edge that launched
+       ``ing_ready`` high, and ``ing_ready`` falls at once, between edges,
+       because the core reset synchronizer was cleared asynchronously and
+       ``ing_ready`` is gated by its output. In the same way a fall of
+       ``tx_rst_nN`` or of the instance reset changed the D pins of
+       ``encN_valid`` and the 160 ``encN_data`` flops, and a core reset those
+       of ``sts_valid`` and ``sts_data``, at any phase of their clock, so the
+       next edge could capture a mix of old and reset values.
+     - Serious
+     - Both reset synchronizers are two-flop synchronizers for assertion as
+       well as release, so every output changes only on its clock's edge.
+       The partition's FIFO write pointer holds until the transmit side is
+       in reset. Each output's edges are given in the Lajes-FGD Interface
+       Specification, section 8, and the minimum of ``tx_rst_nN`` becomes
+       12 core cycles.
+     - ``resets_core +seed=3`` (falls at eight phases mid-traffic; every
+       change of ``ing_ready``, ``sts_valid``, ``sts_data`` and the encoder
+       outputs checked against its clock's edges, and each output's edge
+       count), ``resets_tx +seed=4`` (falls at eight tx phases, four stops
+       by ``ENABLE`` and three writes of N mid-traffic), ``fgd_framer_tb
+       +restart``, and an assertion in ``fgd_framer`` that the next values
+       of ``enc_valid`` and ``enc_data`` change only while ``tx_clk`` is
+       high after an edge. On the earlier RTL these fail in ``resets_core``,
+       ``resets_tx``, ``small_n``, both ``sweep`` runs, ``config`` and
+       ``fgd_framer_tb +restart`` (run r88)

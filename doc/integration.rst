@@ -75,7 +75,8 @@ are at the nominal clocks.
 The clocks must run while a reset is low, because the synchronizers and the
 functional flops reset synchronously. The outputs fall on the edges below,
 counted on each output's own clock from the first rising edge after the
-event (one edge later when the event lands in that edge's setup window).
+event (one edge later when the event lands in that edge's setup window, one
+edge earlier when it lands in the hold window of the edge before).
 
 .. list-table:: Outputs in reset
    :header-rows: 1

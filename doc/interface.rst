@@ -656,7 +656,8 @@ clock runs.
 The edges at which each output falls are given below. Edges are counted on
 the output's own clock from the event in the second column, the first edge
 being the first rising edge after it. When the event lands in the setup
-window of that edge, every output falls one edge later. ``sts_data`` is zero
+window of that edge, every output falls one edge later, and when it lands in
+the hold window of the edge before, one edge earlier. ``sts_data`` is zero
 while ``sts_valid`` is low, and ``encN_data`` while ``encN_valid`` is low.
 
 .. list-table:: Outputs in reset

@@ -1014,12 +1014,19 @@ expect. Its runs are selected by ``+test=NAME`` and are listed below.
        inside the predicted window, the event read and cleared, and its
        rejoin
    * - ``resets_core +seed=3``
-     - From a random start state, the core reset at six offsets within a
-       core cycle during traffic, then all resets together, each at its
-       minimum length
+     - From a random start state, the core reset twice with the group idle,
+       at eight phases of a core cycle with all instances running, the
+       source offering a word in every cycle and reads in flight, then all
+       resets together, each at its minimum length. Every change of
+       ``ing_ready``, ``sts_valid``, ``sts_data`` and the encoder outputs
+       must fall in the time step of its own clock's edge, and each output
+       must fall on the edges of the Interface Specification, section 8
    * - ``resets_tx +seed=4``
-     - Sixteen transmit resets of 7.6 ns at offsets spread over three core
-       cycles, each instance rejoining under traffic
+     - Sixteen transmit resets of 11.3 ns, eight at eight phases of their
+       own tx clock and eight spread over three core cycles, each instance
+       rejoining under traffic, with the words launched before
+       ``encN_valid`` falls checked; then four instances stopped by
+       ``ENABLE`` and three writes of N, all mid-traffic
    * - ``config``
      - Reset values, read after write, packet errors, staged writes, a
        calendar with duplicate slices and a write of N that restarts the

@@ -277,7 +277,7 @@ module fgd_framer_tb;
                 overheads.push_back(overhead_now());
                 frame_starts++;
             end
-            if (sts_tx_ready !== 1'b1) begin
+            if (sts_tx_ready !== 1'b1 && fall_base < 0) begin
                 fail("sts_tx_ready low while running");
             end
             if (sts_underflow !== 1'b0 && !tx_fell) begin
@@ -387,11 +387,24 @@ module fgd_framer_tb;
     longint first_word_cycle = 0;
     longint frame_fill[$];
 
+    // Reset in traffic, counted in tx edges from the fall
+    longint tx_edges       = 0;
+    real    tx_edge_ns     = 0.0;
+    longint fall_base      = -1;
+    bit     reset_stop     = 1'b0;
+    int     fall_valid     = 0;
+
+    always @(posedge tx_clk) begin
+        tx_edges++;
+        tx_edge_ns = $realtime;
+    end
+
     always @(negedge tx_clk) begin
         logic [159:0] expected;
         overhead_t    overhead;
         int           payload;
         longint       drift;
+        int           fall_edge;
 
         tx_cycle++;
 
@@ -405,7 +418,33 @@ module fgd_framer_tb;
             end
         end
 
-        if (checking && enc_valid !== 1'b1) begin
+        // This word was launched by tx edge fall_edge after the reset fell.
+        // Edges 1 and 2 launch the next words of the frame, and edge 3
+        // launches enc_valid low.
+        if (checking && fall_base >= 0 && !reset_stop) begin
+            fall_edge = int'(tx_edges - fall_base);
+            if (fall_edge >= 1 && fall_edge <= 2) begin
+                if (enc_valid !== 1'b1) begin
+                    fail($sformatf("enc_valid low on the word launched by tx edge %0d after the reset fell", fall_edge));
+                    reset_stop = 1'b1;
+                end else begin
+                    fall_valid++;
+                end
+            end
+            if (fall_edge >= 3) begin
+                reset_stop = 1'b1;
+            end
+        end
+
+        if (checking && reset_stop) begin
+            if (enc_valid !== 1'b0) begin
+                fail($sformatf("enc_valid high on the word launched by tx edge %0d after the reset fell",
+                               tx_edges - fall_base));
+            end
+            if (enc_data !== '0) begin
+                fail("enc_data not zero after the reset stopped the transmit side");
+            end
+        end else if (checking && enc_valid !== 1'b1) begin
             if (enc_data !== '0) begin
                 fail("enc_data not zero while enc_valid is low");
             end
@@ -547,8 +586,43 @@ module fgd_framer_tb;
         in_reset   = 1'b0;
     endtask
 
-    // Start at a frame, run until a number of tx words, then stop the source
-    task automatic run_frames(input int frame, input longint stop_words);
+    // Reset in traffic. The instance reset falls after a core edge, as the
+    // configuration unit drives it, and the transmit reset at a phase of
+    // tx_clk. The caller then holds both with reset_partition.
+    task automatic reset_in_traffic(input bit transmit, input real phase);
+        string name;
+
+        @(posedge tx_clk);
+        #(phase * tx_period_ns);
+        if (transmit) begin
+            name     = "tx_rst_n";
+            tx_rst_n = 1'b0;
+        end else begin
+            // A fall next to a tx edge could be taken by either edge
+            name = "core_rst_n";
+            @(negedge core_clk);
+            while ($realtime - tx_edge_ns < 0.040 || tx_edge_ns + tx_period_ns - $realtime < 0.040) begin
+                @(negedge core_clk);
+            end
+            core_rst_n = 1'b0;
+            in_reset   = 1'b1;
+            source_on  = 1'b0;
+        end
+        fall_base  = tx_edges;
+        fall_valid = 0;
+        $display("%s fell %0.3f ns after a tx_clk edge, in frame %0d row %0d word %0d", name,
+                 $realtime - tx_edge_ns, frame_number, row, word);
+
+        wait (reset_stop || halted);
+        if (fall_valid != 2 && !halted) begin
+            fail($sformatf("%0d words launched by tx edges 1 and 2 after the %s fall, not 2", fall_valid, name));
+        end
+    endtask
+
+    // Start at a frame, run until a number of tx words, then stop the source,
+    // or with stop_kind 1 or 2 assert the instance or the transmit reset
+    task automatic run_frames(input int frame, input longint stop_words, input int stop_kind = 0,
+                              input real phase = 0.0);
         int waited;
         int starts_before;
 
@@ -558,6 +632,8 @@ module fgd_framer_tb;
         source_stopped = 1'b0;
         tx_started     = 1'b0;
         tx_fell        = 1'b0;
+        fall_base      = -1;
+        reset_stop     = 1'b0;
         granule_bit    = 128;
         granules_sent  = 0;
         payload_total  = 0;
@@ -601,6 +677,10 @@ module fgd_framer_tb;
         end
 
         wait (tx_words >= stop_words || halted);
+        if (stop_kind != 0) begin
+            reset_in_traffic(stop_kind == 2, phase);
+            return;
+        end
         @(negedge core_clk);
         source_on      = 1'b0;
         source_stopped = 1'b1;
@@ -672,6 +752,18 @@ module fgd_framer_tb;
                 end
             end
             run_frames(first_frame + 100, 1000 + longint'(next_random() % 2000));
+        end
+
+        // Instance and transmit resets in traffic, at four phases of tx_clk
+        if (restart_run) begin
+            for (int event_number = 0; event_number < 4 && errors == 0; event_number++) begin
+                reset_partition(1'b0);
+                run_frames(first_frame + 110 + event_number, 2000 + longint'(next_random() % 1500),
+                           1 + event_number % 2, 0.13 + 0.24 * event_number);
+                if (event_number % 2 == 1) begin
+                    reset_partition(1'b1);
+                end
+            end
         end
 
         if (paced_run) begin

@@ -19,6 +19,12 @@ module lajes_fgd_tb;
     localparam real DRIVE_DELAY   = 0.050;
     localparam real NEVER         = 1.0e18;
 
+    // Minimum reset lengths of the specification, and the window before an
+    // edge in which a reset fall may be taken one edge later
+    localparam real TX_RESET_MIN_NS   = 11.3;
+    localparam int  CORE_RESET_CYCLES = 4;
+    localparam real SETUP_WINDOW      = 0.040;
+
     // Core cycles from a restart event to a ready instance, as the bench
     // allows it. The specification gives about 40 cycles, and a boundary
     // inside this window may be met or missed.
@@ -182,7 +188,6 @@ module lajes_fgd_tb;
     response_t   responses [$];
 
     // Reset and ready
-    bit          core_in_reset;
     int          after_rise;
     bit          ready_seen_high;
     longint      last_restart_cycle;
@@ -195,6 +200,14 @@ module lajes_fgd_tb;
     real         ready_first_low_time;
     logic        ready_at_drive;
     bit          ready_drive_seen;
+
+    // Edges counted from a core_rst_n fall
+    real         core_edge_ns;
+    longint      core_fall_base;
+    int          core_fall_lag;
+    bit          core_reset_taken;
+    logic [3:0]  ready_after_fall;
+    logic [3:0]  status_after_fall;
 
     // Instance outputs
     bit           lane_tracking [INSTANCES];
@@ -223,6 +236,16 @@ module lajes_fgd_tb;
     logic [1279:0] lane_head [INSTANCES];
     config_t      lane_cfg [INSTANCES];
     bit           tx_in_reset [INSTANCES];
+
+    // Tx edges counted from a tx_rst_nK fall, or from the instance reset
+    // that a core reset launches
+    real          tx_edge_ns [INSTANCES];
+    longint       tx_edges [INSTANCES];
+    longint       stop_edge_base [INSTANCES];
+    int           stop_edge_lag [INSTANCES];
+    bit           stop_running [INSTANCES];
+    string        stop_event [INSTANCES];
+    logic [2:0]   valid_after_stop [INSTANCES];
 
     // Header spread across instances
     bit          spread_check;
@@ -497,7 +520,7 @@ module lajes_fgd_tb;
 
     task automatic core_drive();
         ready_at_drive   = ing_ready;
-        ready_drive_seen = !core_in_reset;
+        ready_drive_seen = 1;
 
         offer_is_packet = 0;
         offer_is_stream = 0;
@@ -561,6 +584,8 @@ module lajes_fgd_tb;
     // Core port sampling
     // =========================================================================
 
+    // A response is launched by the 2nd to 16th edge after the edge that
+    // transfers its packet, so it is sampled at the 3rd to 17th
     task automatic check_status_port();
         response_t response;
         if (sts_valid === 1'b1) begin
@@ -568,8 +593,8 @@ module lajes_fgd_tb;
                 fail($sformatf("sts_valid with no read outstanding, sts_data 0x%08h", sts_data));
             else begin
                 response = responses.pop_front();
-                if (cycle + 1 - response.edge_number < 2 || cycle + 1 - response.edge_number > 16)
-                    fail($sformatf("read of 0x%02h answered at edge %0d after its transfer",
+                if (cycle + 1 - response.edge_number < 3 || cycle + 1 - response.edge_number > 17)
+                    fail($sformatf("read of 0x%02h sampled at edge %0d after its transfer",
                                    response.address, cycle + 1 - response.edge_number));
                 if ((sts_data & response.mask) !== (response.value & response.mask))
                     fail($sformatf("read of 0x%02h: expected 0x%08h mask 0x%08h, seen 0x%08h",
@@ -581,7 +606,7 @@ module lajes_fgd_tb;
         else begin
             if (sts_data !== '0)
                 fail($sformatf("sts_data 0x%08h while sts_valid low", sts_data));
-            if (responses.size() > 0 && cycle + 1 - responses[0].edge_number > 16) begin
+            if (responses.size() > 0 && cycle + 1 - responses[0].edge_number > 17) begin
                 fail($sformatf("no response to read of 0x%02h", responses[0].address));
                 void'(responses.pop_front());
             end
@@ -591,6 +616,10 @@ module lajes_fgd_tb;
     task automatic core_sample();
         logic ready = ing_ready;
         bit   transfer;
+        int   edge_number = 0;
+        bit   counting;
+        bit   ready_held;
+        bit   ready_may_fall;
 
         if (!checks_on)
             return;
@@ -598,20 +627,33 @@ module lajes_fgd_tb;
         if (ready !== 1'b0 && ready !== 1'b1)
             fail("ing_ready unknown");
 
-        // ing_ready is fixed before this cycle's ing_valid is driven
-        if (ready_drive_seen && !core_in_reset && ready !== ready_at_drive)
+        // ing_ready is fixed before this cycle's ing_valid is driven, in
+        // reset too
+        if (ready_drive_seen && ready !== ready_at_drive)
             fail($sformatf("ing_ready moved from %b to %b after ing_valid was driven %b", ready_at_drive, ready,
                            ing_valid));
         ready_drive_seen = 0;
 
-        // Reset windows
-        if (core_in_reset) begin
-            if (ready !== 1'b0)
-                fail("ing_ready high on an edge while core_rst_n is low");
-            if (sts_valid !== 1'b0)
-                fail("sts_valid high while core_rst_n is low");
-        end
-        else if (after_rise >= 0) begin
+        // Edge number after a core_rst_n fall, 1 for the first edge
+        counting = core_fall_base >= 0;
+        if (counting)
+            edge_number = int'(cycle + 1 - core_fall_base);
+        ready_held     = counting && edge_number - core_fall_lag >= 3;
+        ready_may_fall = counting && edge_number >= 3;
+
+        // Reset windows. The second edge after the fall launches ing_ready
+        // low and the third sts_valid, each one edge later for a fall in the
+        // setup window.
+        if (ready_held && ready !== 1'b0)
+            fail($sformatf("ing_ready high on edge %0d after core_rst_n fell, launched low by edge %0d",
+                           edge_number, 2 + core_fall_lag));
+        if (counting && edge_number - core_fall_lag >= 4 && sts_valid !== 1'b0)
+            fail($sformatf("sts_valid high on edge %0d after core_rst_n fell, launched low by edge %0d",
+                           edge_number, 3 + core_fall_lag));
+        else
+            check_status_port();
+
+        if (after_rise >= 0) begin
             after_rise++;
             if (after_rise <= 3 && ready === 1'b1)
                 fail($sformatf("ing_ready high %0d cycles after core_rst_n rose", after_rise - 1));
@@ -624,17 +666,35 @@ module lajes_fgd_tb;
             end
         end
 
-        if (!core_in_reset)
-            check_status_port();
-
-        // Idle group at n = 8 holds no staging data
-        if (!core_in_reset && after_rise < 0 && !group_started && reg_n == 8 &&
+        // Idle group at n = 8 holds no staging data, so ing_ready stays high
+        // up to the edge that launches it low
+        if (!ready_may_fall && after_rise < 0 && !group_started && reg_n == 8 &&
             cycle - last_restart_cycle > 20 && ready !== 1'b1)
-            fail("ing_ready low while the group is idle at n = 8");
+            fail(counting ? $sformatf("ing_ready low on edge %0d after core_rst_n fell, before the edge that launches it low",
+                                      edge_number) :
+                            "ing_ready low while the group is idle at n = 8");
 
         transfer = ing_valid && ready === 1'b1;
         if (transfer)
             handle_transfer();
+
+        // The core domain is in reset from the second edge on. A transfer at
+        // that edge or before went into logic not yet in reset, and the
+        // responses launched up to that edge may still be seen at the third.
+        if (counting && !core_reset_taken && edge_number - core_fall_lag >= 2) begin
+            core_reset_model();
+            core_reset_taken = 1;
+        end
+        if (counting && edge_number - core_fall_lag == 3)
+            responses.delete();
+
+        if (counting && edge_number <= 4) begin
+            ready_after_fall[4 - edge_number]  = ready;
+            status_after_fall[4 - edge_number] = sts_valid;
+            if (edge_number == 4)
+                $display("NOTE %s edges 1 to 4 after the core_rst_n fall sampled ing_ready %b, sts_valid %b", now_ns(),
+                         ready_after_fall, status_after_fall);
+        end
 
         if (src_paced && group_started && pace_units / WORD_UNITS > pace_backlog_peak) begin
             pace_backlog_peak = pace_units / WORD_UNITS;
@@ -821,9 +881,38 @@ module lajes_fgd_tb;
     task automatic lane_sample(int k);
         logic         valid = enc_valid[k];
         logic [159:0] data  = enc_data[k];
+        int           edge_number;
 
         if (!checks_on)
             return;
+
+        // This sample sees the word launched by the edge before the next
+        // one, edge_number - 1 counted from the stop event. Edges 1 and 2
+        // launch the next words of the instance and edge 3 launches
+        // encK_valid low, one edge later for an event in the setup window.
+        if (stop_edge_base[k] >= 0) begin
+            edge_number = int'(tx_edges[k] + 1 - stop_edge_base[k]);
+            if (stop_running[k] && edge_number >= 2 && edge_number <= 3 && valid !== 1'b1) begin
+                fail($sformatf("instance %0d: encK_valid low on the word launched by tx edge %0d after %s",
+                               k, edge_number - 1, stop_event[k]));
+                stop_running[k] = 0;
+                lane_fall_ok[k] = $realtime;
+            end
+            if (edge_number >= 2 && edge_number <= 4) begin
+                valid_after_stop[k][4 - edge_number] = valid;
+                if (edge_number == 4 && valid_after_stop[k] != 3'b000)
+                    $display("NOTE %s instance %0d: tx edges 1 to 3 after %s launched encK_valid %b",
+                             now_ns(), k, stop_event[k], valid_after_stop[k]);
+            end
+            if (edge_number == 4 && lane_tracking[k] && lane_fall_ok[k] >= NEVER)
+                lane_fall_ok[k] = $realtime;
+            if (edge_number - stop_edge_lag[k] == 4) begin
+                if (lane_tracking[k] && lane_fall_deadline[k] > $realtime)
+                    lane_fall_deadline[k] = $realtime;
+                stop_edge_base[k] = -1;
+            end
+        end
+
         if (valid === 1'b1) begin
             if (!lane_lost[k])
                 lane_valid_word(k, data);
@@ -845,8 +934,11 @@ module lajes_fgd_tb;
             #(core_period / 2.0 - SAMPLE_LEAD);
             core_sample();
             #(SAMPLE_LEAD);
+            core_edge_ns = $realtime;
             core_clk = 1;
             cycle++;
+            if (checks_on)
+                core_edge_event();
             #(DRIVE_DELAY);
             if (checks_on)
                 core_drive();
@@ -866,6 +958,8 @@ module lajes_fgd_tb;
                 #(tx_period[k] / 2.0 - SAMPLE_LEAD);
                 lane_sample(k);
                 #(SAMPLE_LEAD);
+                tx_edge_ns[k] = $realtime;
+                tx_edges[k]++;
                 tx_clk[k] = 1;
                 #(tx_period[k] / 2.0);
                 tx_clk[k] = 0;
@@ -889,8 +983,15 @@ module lajes_fgd_tb;
             for (int k = 0; k < INSTANCES; k++)
                 lane_sample(k);
             #(SAMPLE_LEAD);
+            core_edge_ns = $realtime;
+            for (int k = 0; k < INSTANCES; k++) begin
+                tx_edge_ns[k] = $realtime;
+                tx_edges[k]++;
+            end
             scan_clk = 1;
             cycle++;
+            if (checks_on)
+                core_edge_event();
             #(DRIVE_DELAY);
             if (checks_on)
                 core_drive();
@@ -900,48 +1001,135 @@ module lajes_fgd_tb;
     end
 
     // =========================================================================
+    // Port changes against clock edges
+    // =========================================================================
+
+    // Every output changes only in the time step of a rising edge of its own
+    // clock, in reset and at a reset fall too
+    always @(ing_ready)
+        if (checks_on && $realtime != core_edge_ns)
+            fail($sformatf("ing_ready changed to %b %0.3f ns after the last core_clk edge", ing_ready,
+                           $realtime - core_edge_ns));
+
+    always @(sts_valid or sts_data)
+        if (checks_on && $realtime != core_edge_ns)
+            fail($sformatf("sts_valid or sts_data changed to %b, 0x%08h %0.3f ns after the last core_clk edge",
+                           sts_valid, sts_data, $realtime - core_edge_ns));
+
+    for (genvar k = 0; k < INSTANCES; k++) begin : g_tx_change
+        always @(enc_valid[k] or enc_data[k])
+            if (checks_on && $realtime != tx_edge_ns[k])
+                fail($sformatf("instance %0d: encK_valid or encK_data changed %0.3f ns after the last tx_clk%0d edge",
+                               k, $realtime - tx_edge_ns[k], k));
+    end
+
+    // =========================================================================
     // Resets
     // =========================================================================
 
-    task automatic core_reset_fall();
-        core_rst_n       = 0;
-        core_in_reset    = 1;
-        ready_drive_seen = 0;
-        after_rise       = -1;
+    // The bench's register and group model is reset when the core domain
+    // enters reset, at the second edge after the fall
+    task automatic core_reset_model();
         reg_n            = 8;
         reg_written      = reset_config();
         cfg_applied      = reset_config();
         pending_valid    = 0;
         events           = '0;
-        responses.delete();
         packets.delete();
         peak_on          = 0;
         group_idle();
         for (int k = 0; k < INSTANCES; k++) begin
-            lane_expect_stop(k, 16, 8);
+            if (checks_on)
+                lane_join_ok[k] = 0;
+            else
+                lane_expect_stop(k, 16, 8);
             lane_change_cycle[k] = cycle;
         end
     endtask
 
+    // Starts the tx edge count of instance k from now. An event in the time
+    // step of a tx edge may be taken by that edge or the next.
+    task automatic stop_edges_from(int k, string event_name, int extra_lag);
+        stop_edge_base[k] = tx_edges[k];
+        stop_edge_lag[k]  = extra_lag;
+        if ($realtime == tx_edge_ns[k]) begin
+            stop_edge_base[k] = tx_edges[k] - 1;
+            stop_edge_lag[k]  = 1;
+        end
+        else if (tx_edge_ns[k] + tx_period[k] - $realtime < SETUP_WINDOW)
+            stop_edge_lag[k] = 1;
+
+        // A running instance with no stop due must send its next words up
+        // to the edge that launches encK_valid low
+        stop_running[k] = lane_tracking[k] && !lane_lost[k] && lane_fall_ok[k] >= NEVER && !lane_underflow_ok[k];
+        stop_event[k]   = event_name;
+    endtask
+
+    // The third core edge after a core_rst_n fall launches the instance
+    // resets. After a fall in the setup window it may be the fourth, which
+    // one more tx edge covers. An instance whose tx_rst_nK fell first is
+    // stopped by that.
+    task automatic core_edge_event();
+        if (core_fall_base < 0 || cycle - core_fall_base != 3)
+            return;
+        for (int k = 0; k < INSTANCES; k++)
+            if (stop_edge_base[k] < 0)
+                stop_edges_from(k, "the instance reset of the core reset", core_fall_lag);
+    endtask
+
+    task automatic core_reset_fall();
+        core_rst_n       = 0;
+        after_rise       = -1;
+        core_reset_taken = 0;
+        core_fall_base   = -1;
+        core_fall_lag    = 0;
+        if (!checks_on) begin
+            core_reset_model();
+            responses.delete();
+            core_reset_taken = 1;
+            return;
+        end
+
+        // A fall in the time step of an edge may be taken by that edge or
+        // the next, and a fall in the setup window by the next or the one
+        // after
+        core_fall_base = cycle;
+        if ($realtime == core_edge_ns) begin
+            core_fall_base = cycle - 1;
+            core_fall_lag  = 1;
+        end
+        else if (core_edge_ns + core_period - $realtime < SETUP_WINDOW)
+            core_fall_lag = 1;
+    endtask
+
     task automatic core_reset_rise();
+        if (!core_reset_taken) begin
+            fail("core_rst_n rose before the core domain was in reset");
+            core_reset_model();
+            responses.delete();
+            core_reset_taken = 1;
+        end
         core_rst_n         = 1;
-        core_in_reset      = 0;
+        core_fall_base     = -1;
         after_rise         = 0;
         ready_seen_high    = 0;
         last_restart_cycle = cycle;
     endtask
 
+    // Waits for the edge at which the core domain enters reset, so that
+    // packets queued from here on are sent after the reset
+    task automatic wait_core_reset();
+        while (!core_reset_taken)
+            core_edge();
+    endtask
+
     task automatic tx_reset_fall(int k);
-        tx_rst_n[k]    = 0;
-        tx_in_reset[k] = 1;
-        lane_join_ok[k] = 0;
-        // The output register clears at the first tx edge after the fall, so
-        // the word launched there is the first that must be idle.
-        if (lane_tracking[k]) begin
-            lane_fall_ok[k]       = $realtime;
-            lane_fall_deadline[k] = $realtime + tx_period[k] - SAMPLE_LEAD / 2.0;
-        end
+        tx_rst_n[k]          = 0;
+        tx_in_reset[k]       = 1;
+        lane_join_ok[k]      = 0;
         lane_change_cycle[k] = cycle;
+        if (checks_on && stop_edge_base[k] < 0)
+            stop_edges_from(k, $sformatf("tx_rst_n%0d fell", k), 0);
     endtask
 
     task automatic tx_reset_rise(int k);
@@ -1199,7 +1387,6 @@ module lajes_fgd_tb;
         pace_units          = 0;
         pace_step           = 0;
         pace_backlog_peak   = 0;
-        core_in_reset       = 0;
         after_rise          = -1;
         ready_seen_high     = 0;
         last_restart_cycle  = 0;
@@ -1212,6 +1399,10 @@ module lajes_fgd_tb;
         ready_first_low_time = 0.0;
         ready_at_drive      = 1'b0;
         ready_drive_seen    = 0;
+        core_edge_ns        = 0.0;
+        core_fall_base      = -1;
+        core_fall_lag       = 0;
+        core_reset_taken    = 1;
         spread_check        = 0;
         worst_spread        = 0.0;
         model_compare       = 0;
@@ -1245,6 +1436,12 @@ module lajes_fgd_tb;
             lane_head[k]          = '0;
             lane_cfg[k]           = reset_config();
             tx_in_reset[k]        = 0;
+            tx_edge_ns[k]         = 0.0;
+            tx_edges[k]           = 0;
+            stop_edge_base[k]     = -1;
+            stop_edge_lag[k]      = 0;
+            stop_running[k]       = 0;
+            stop_event[k]         = "";
             tx_rst_n[k]           = 1;
         end
         set_tx_clocks(TX_PLUS100_NS, 0.1789);

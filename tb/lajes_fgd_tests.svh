@@ -212,9 +212,15 @@ endtask
 // Core reset alone and all resets together
 // -----------------------------------------------------------------------------
 
+// The idle rounds hold ing_ready high up to the edge that launches it low, so
+// they pin down the edge count. The traffic rounds fall at eight phases of
+// a core cycle with all eight instances running, the source offering a word
+// every cycle and reads in flight, so that ing_ready, sts_valid and sts_data
+// are seen changing around the fall.
 task automatic test_resets_core();
-    real offsets [6] = '{0.05, 0.27, 0.44, 0.68, 0.81, 0.93};
+    real offsets [8] = '{0.05, 0.17, 0.27, 0.44, 0.56, 0.68, 0.81, 0.93};
     int  slices [INSTANCES];
+    real fall_ns;
 
     set_tx_clocks(TX_PLUS100_NS, 0.1571);
     power_on();
@@ -227,36 +233,65 @@ task automatic test_resets_core();
     write_reg(ADDR_CALENDAR, random32());
     wait_cycles(50 + random_below(50));
 
-    for (int round = 0; round < 8; round++) begin
+    // Idle group
+    for (int round = 0; round < 2; round++) begin
+        src_mode      = SRC_JUNK;
+        src_valid_pct = 100;
+        wait_cycles(30);
+        core_edge();
+        #(offsets[3 * round + 1] * core_period);
+        fall_ns = $realtime;
+        $display("NOTE core reset %0.3f ns after a core edge, group idle", offsets[3 * round + 1] * core_period);
+        core_reset_fall();
+        wait_core_reset();
+        read_reg(ADDR_ID);
+        #(fall_ns + CORE_RESET_CYCLES * core_period - $realtime);
+        core_reset_rise();
+        wait_packets();
+    end
+
+    // Traffic
+    for (int round = 0; round < 10; round++) begin
         for (int k = 0; k < INSTANCES; k++)
             slices[k] = (k + round) % INSTANCES;
         bring_up(8, calendar_of(slices), 8'hFF, 20'(random32()), 8'(random32()));
         wait_lanes(8'hFF, 0, 300 + random_below(400));
 
+        // Reads whose responses are due around the fall
+        read_reg(ADDR_ID);
+        read_reg(ADDR_CALENDAR);
+        read_reg(ADDR_STATUS);
+        while (packets.size() == 3)
+            core_edge();
+        wait_cycles(round % 5);
+
         core_edge();
-        #(offsets[round % 6] * core_period);
-        if (round < 6) begin
+        #(offsets[round % 8] * core_period);
+        fall_ns = $realtime;
+        if (round < 8) begin
             $display("NOTE core reset %0.3f ns after a core edge", offsets[round] * core_period);
             core_reset_fall();
+            wait_core_reset();
             read_reg(ADDR_ID);
             read_reg(ADDR_ENABLE);
-            #(4.0 * core_period);
+            #(fall_ns + CORE_RESET_CYCLES * core_period - $realtime);
             core_reset_rise();
         end
         else begin
-            $display("NOTE all resets together, %0.3f ns after a core edge", offsets[round % 6] * core_period);
+            $display("NOTE all resets together, %0.3f ns after a core edge", offsets[round % 8] * core_period);
             core_reset_fall();
             for (int k = 0; k < INSTANCES; k++)
                 tx_reset_fall(k);
+            wait_core_reset();
             read_reg(ADDR_ID);
             read_reg(ADDR_STATUS);
-            #(4.0 * core_period);
-            if (round == 6)
+            #(fall_ns + CORE_RESET_CYCLES * core_period - $realtime);
+            if (round == 8)
                 core_reset_rise();
-            #(7.6 - 4.0 * core_period);
+            #(fall_ns + TX_RESET_MIN_NS - $realtime);
             for (int k = 0; k < INSTANCES; k++)
                 tx_reset_rise(k);
-            if (round == 7)
+            if (round == 9)
                 core_reset_rise();
         end
         wait_packets();
@@ -271,16 +306,23 @@ task automatic test_resets_core();
 endtask
 
 // -----------------------------------------------------------------------------
-// Each transmit reset alone
+// Each transmit reset alone, instance stops and writes of N
 // -----------------------------------------------------------------------------
 
-// Sixteen resets at the minimum length of 7.6 ns, spread over three
-// core cycles after a core edge so that they meet every stage of the
-// synchronizers in both directions.
+// Sixteen resets at the minimum length of 11.3 ns. The first eight fall at
+// eight phases of their own tx clock. The second eight are spread over three
+// core cycles after a core edge, so that they meet every stage of the
+// synchronizers in both directions. Instance 6 is reset once more just after
+// its read index is fixed at B(1), so it misses frame 1, and its second reset
+// comes while it waits for B(2). Then four instances are stopped by ENABLE
+// and the group is restarted by writes of N, all mid-traffic, so that
+// instance resets meet the tx clocks at many phases. The writes of N also
+// meet instances in reset and waiting for their transmit side.
 task automatic test_resets_tx();
-    int  slices [INSTANCES] = '{6, 7, 4, 5, 2, 3, 0, 1};
-    real offset;
-    int  number;
+    int         slices [INSTANCES] = '{6, 7, 4, 5, 2, 3, 0, 1};
+    real        offset;
+    int         number;
+    logic [7:0] running;
 
     set_tx_clocks(TX_PLUS100_NS, 0.1237);
     spread_check = 1;
@@ -291,20 +333,74 @@ task automatic test_resets_tx();
     for (int round = 0; round < 2; round++)
         for (int k = 0; k < INSTANCES; k++) begin
             number = 8 * round + k;
-            offset = 0.3137 * number - $floor(0.3137 * number / (3.0 * core_period)) * 3.0 * core_period;
             wait_index(boundary(round) + 600 + 450 * k);
-            core_edge();
-            #(offset);
-            $display("NOTE tx_rst_n%0d %0.3f ns after a core edge", k, offset);
-            tx_reset_pulse(k, 7.6);
+            if (round == 0) begin
+                offset = (0.0625 + 0.125 * k) * tx_period[k];
+                @(posedge tx_clk[k]);
+                #(offset);
+                $display("NOTE tx_rst_n%0d %0.3f ns after a tx_clk%0d edge", k, offset, k);
+            end
+            else begin
+                offset = 0.3137 * number - $floor(0.3137 * number / (3.0 * core_period)) * 3.0 * core_period;
+                core_edge();
+                #(offset);
+                $display("NOTE tx_rst_n%0d %0.3f ns after a core edge, %0.3f ns after a tx_clk%0d edge", k, offset,
+                         $realtime - tx_edge_ns[k], k);
+            end
+            tx_reset_pulse(k, TX_RESET_MIN_NS);
             read_reg(ADDR_STATUS);
+            if (round == 0 && k == INSTANCES - 1) begin
+                wait_index(boundary(1) + 16);
+                #(0.37);
+                $display("NOTE tx_rst_n6 at index %0d, after the read index of instance 6 is fixed at B(1)",
+                         granules / group_n);
+                tx_reset_pulse(6, TX_RESET_MIN_NS);
+                read_reg(ADDR_STATUS);
+            end
         end
 
     wait_lanes(8'hFF, 2, 300);
     for (int k = 0; k < INSTANCES; k++)
-        if (lane_joins[k] != 3 || lane_join_frame[k] != 2)
-            fail($sformatf("instance %0d joined %0d times, last at frame %0d, expected rejoins at frames 1 and 2",
-                           k, lane_joins[k], lane_join_frame[k]));
+        if (lane_joins[k] != ((k == 6) ? 2 : 3) || lane_join_frame[k] != 2)
+            fail($sformatf("instance %0d joined %0d times, last at frame %0d, expected rejoins at frame%s 2",
+                           k, lane_joins[k], lane_join_frame[k], (k == 6) ? "" : "s 1 and"));
+
+    // Four instances stop at B(3)
+    running = 8'h5A;
+    write_reg(ADDR_ENABLE, 32'(running), boundary(3) - UPDATE_DISTANCE - 400);
+    read_reg(ADDR_STATUS, boundary(3) + 300);
+    wait_index(boundary(3) + 1200);
+    for (int k = 0; k < INSTANCES; k++)
+        if (lane_tracking[k] != running[k])
+            fail($sformatf("instance %0d %s after ENABLE 0x%02h was applied at B(3)", k,
+                           lane_tracking[k] ? "still sending" : "not sending", running));
+
+    // Writes of N restart the group, the first with four instances running
+    // and the others with all eight. The first is repeated at once, while
+    // the instances are in reset, and the second comes while instance 2
+    // waits for its transmit side.
+    for (int restart = 0; restart < 3; restart++) begin
+        if (restart == 1) begin
+            tx_reset_fall(2);
+            wait_cycles(60);
+        end
+        write_reg(ADDR_N, 32'h8);
+        if (restart == 0)
+            write_reg(ADDR_N, 32'h8);
+        read_reg(ADDR_N);
+        wait_packets();
+        if (restart == 1)
+            tx_reset_rise(2);
+        if (restart == 0) begin
+            running = 8'hFF;
+            write_reg(ADDR_ENABLE, 32'(running));
+            read_reg(ADDR_ENABLE);
+            wait_packets();
+        end
+        wait_cycles(100);
+        start_group();
+        wait_lanes(running, 0, 400 + 170 * restart + random_below(100));
+    end
 endtask
 
 // -----------------------------------------------------------------------------
@@ -451,7 +547,7 @@ task automatic test_small_n();
 
             // Rejoin under full pressure
             wait_index(2000);
-            tx_reset_pulse(4, 7.6);
+            tx_reset_pulse(4, TX_RESET_MIN_NS);
             read_reg(ADDR_STATUS, 900);
             wait_lanes(8'hFF, 1, 300);
             if (lane_joins[4] != 2 || lane_join_frame[4] != 1)
