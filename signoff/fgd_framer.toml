@@ -94,12 +94,6 @@ to     = ["u_tx_reset_sync.meta"]
 modes  = ["func"]
 reason = "the instance reset, synchronous to core_clk, also holds the transmit side through its reset synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from   = ["tx_rst_n"]
-modes  = ["shift"]
-reason = "outside transmit reset through the transmit reset synchronizer; scan_mode takes the instance reset off it"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -85,12 +85,6 @@ from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "outside core reset, asserted and released through the core reset synchronizer in the clock root"
 
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-modes  = ["shift"]
-reason = "outside core reset through the core reset synchronizer, clocked from scan_clk through the root mux"
-
 # The partitions are macros here, whose inside this check does not search.
 # The synchronizers behind their reset pins are checked by the partition's
 # own sign-off run (item crossings, run r35).
