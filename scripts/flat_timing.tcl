@@ -234,7 +234,36 @@ regexp {There (?:is|are) (\d+) unclocked register/latch pins?} $coverage -> uncl
 set stream [open $build_dir/check_setup.txt w]
 puts $stream $coverage
 close $stream
-limit_check "unconstrained endpoints" $unconstrained 0 max ""
+
+# check_setup also lists an endpoint whose only path starts at an unclocked
+# input, even where set_max_delay bounds that path (core_rst_n into the core
+# reset synchronizer). Such an endpoint counts once a timed path reaches it.
+set listed {}
+set in_list 0
+foreach line [split $coverage \n] {
+    if {[regexp {unconstrained endpoints?\.?$} $line]} {
+        set in_list 1
+    } elseif {$in_list && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+        lappend listed $name
+    } else {
+        set in_list 0
+    }
+}
+if {[llength $listed] != $unconstrained} {
+    run_failure "constraints: $unconstrained unconstrained endpoints counted, [llength $listed] listed"
+}
+set bounded 0
+foreach name $listed {
+    set endpoint [get_pins -quiet $name]
+    if {![llength $endpoint]} {
+        set endpoint [get_ports -quiet $name]
+    }
+    if {[llength $endpoint] && [llength [find_timing_paths -to $endpoint -path_delay max]]} {
+        puts "note  $name timed by a maximum delay alone"
+        incr bounded
+    }
+}
+limit_check "unconstrained endpoints" [expr {$unconstrained - $bounded}] 0 max ""
 limit_check "unclocked register pins" $unclocked     0 max ""
 
 # ----------------------------------------------------------------------------
