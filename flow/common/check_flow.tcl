@@ -40,6 +40,41 @@ with_output_to_variable setup_text {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 set setup_lines [lsearch -all -inline -not [split [string trim $setup_text] "\n"] ""]
+
+# check_setup also lists an endpoint whose only path starts at an unclocked
+# input, even where set_max_delay bounds that path (tx_rst_n into the
+# transmit reset synchronizer in the shift mode). Such an endpoint is taken
+# off the list once a timed path reaches it, and the count line goes with
+# the last of them.
+set kept {}
+set listed 0
+foreach line $setup_lines {
+    if {[regexp {unconstrained endpoints?\.?$} $line]} {
+        set header   $line
+        set listed   1
+        set unbounded {}
+        continue
+    }
+    if {$listed && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+        set endpoint [get_pins -quiet $name]
+        if {![llength $endpoint] || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
+            lappend unbounded $line
+        } else {
+            puts "check_bounded: $name timed by a maximum delay alone"
+        }
+        continue
+    }
+    if {$listed && [llength $unbounded]} {
+        lappend kept $header {*}$unbounded
+    }
+    set listed 0
+    lappend kept $line
+}
+if {$listed && [llength $unbounded]} {
+    lappend kept $header {*}$unbounded
+}
+set setup_lines $kept
+
 foreach line $setup_lines {
     puts "check_setup: $line"
 }
