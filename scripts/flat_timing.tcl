@@ -190,11 +190,13 @@ foreach instance $partitions {
 report_wns > /dev/null
 set scan_flops 0
 set scan_held 0
+set held_pins [dict create]
 foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
     incr scan_flops
     set se [get_pins -quiet [get_full_name $cell]/SE]
     if {[llength $se] && [sta::pin_sim_logic_value $se] eq "1"} {
         set_disable_timing -from CLK -to D $cell
+        dict set held_pins [get_full_name $cell]/D 1
         incr scan_held
     }
 }
@@ -238,6 +240,8 @@ close $stream
 # check_setup also lists an endpoint whose only path starts at an unclocked
 # input, even where set_max_delay bounds that path (core_rst_n into the core
 # reset synchronizer). Such an endpoint counts once a timed path reaches it.
+# In the shift mode the same D pins are those of scan flops whose data check
+# was disabled above, which capture SI and not D there.
 set listed {}
 set in_list 0
 foreach line [split $coverage \n] {
@@ -252,18 +256,21 @@ foreach line [split $coverage \n] {
 if {[llength $listed] != $unconstrained} {
     run_failure "constraints: $unconstrained unconstrained endpoints counted, [llength $listed] listed"
 }
-set bounded 0
+set accounted 0
 foreach name $listed {
     set endpoint [get_pins -quiet $name]
     if {![llength $endpoint]} {
         set endpoint [get_ports -quiet $name]
     }
-    if {[llength $endpoint] && [llength [find_timing_paths -to $endpoint -path_delay max]]} {
+    if {[dict exists $held_pins $name]} {
+        puts "note  $name not captured, SE held at 1"
+        incr accounted
+    } elseif {[llength $endpoint] && [llength [find_timing_paths -to $endpoint -path_delay max]]} {
         puts "note  $name timed by a maximum delay alone"
-        incr bounded
+        incr accounted
     }
 }
-limit_check "unconstrained endpoints" [expr {$unconstrained - $bounded}] 0 max ""
+limit_check "unconstrained endpoints" [expr {$unconstrained - $accounted}] 0 max ""
 limit_check "unclocked register pins" $unclocked     0 max ""
 
 # ----------------------------------------------------------------------------
