@@ -101,7 +101,7 @@ endef
 # partition nets go unannotated and the run must fail on that count. Then a
 # functional run with scan_en held at 1 must fail on its count of scan flops
 # with SE held at 1, and one against a core_clk skew limit of 40 ps on its
-# skew. Last, a run without the maximum delay on core_rst_n must fail on its
+# skew. Last, a run with core_rst_n cut by a false path must fail on its
 # unconstrained endpoint.
 selftest_skew_line := ^FAIL  core_clk skew, top and partitions .*limit <= 40\.0 ps
 
@@ -109,11 +109,11 @@ check-flat-timing-selftest: $(FLAT_DEPS)
 	@mkdir -p $(FLAT_BUILD)/selftest
 	@: > $(FLAT_BUILD)/selftest/empty.spef
 	@echo "set_case_analysis 1 [get_ports scan_en]" > $(FLAT_BUILD)/selftest/scan_en_held.sdc
-	@echo "reset_path -from [get_ports core_rst_n]" > $(FLAT_BUILD)/selftest/reset_unbounded.sdc
+	@echo "set_false_path -from [get_ports core_rst_n]" > $(FLAT_BUILD)/selftest/reset_unbounded.sdc
 	@$(call flat_selftest,SS,func,FLAT_PARTITION_SPEF=$(FLAT_BUILD)/selftest/empty.spef,^FAIL  (unannotated drivers|parasitics: ),a run without the partition SPEF)
 	@$(call flat_selftest,FF,func_se,FLAT_EXTRA_SDC=$(FLAT_BUILD)/selftest/scan_en_held.sdc,^FAIL  func: scan flops with SE held at 1,a functional run with scan_en held at 1)
 	@$(call flat_selftest,FF,func_skew,CORE_SKEW_LIMIT_PS=40,$(selftest_skew_line),a run against a 40 ps core_clk skew limit)
-	@$(call flat_selftest,SS,func_reset,FLAT_EXTRA_SDC=$(FLAT_BUILD)/selftest/reset_unbounded.sdc,^FAIL  unconstrained endpoints,a run without the bound on core_rst_n)
+	@$(call flat_selftest,SS,func_reset,FLAT_EXTRA_SDC=$(FLAT_BUILD)/selftest/reset_unbounded.sdc,^FAIL  unconstrained endpoints,a run with core_rst_n cut by a false path)
 
 # ----------------------------------------------------------------------------
 # SLVT share
