@@ -1290,6 +1290,7 @@ module lajes_fgd_tb;
         checks_on = 1;
         core_reset_rise();
         wait_cycles(20);
+        $asserton;
     endtask
 
     task automatic finish_run();
@@ -1347,6 +1348,10 @@ module lajes_fgd_tb;
     end
 
     initial begin : main
+        // Assertions are off until the power-on reset has acted, because the
+        // design state before it is undefined.
+        $assertoff;
+
         test_name   = "workload";
         seed        = 1;
         core_period = 0.9411;
