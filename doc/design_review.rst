@@ -185,8 +185,9 @@ not exist yet is marked planned.
      - Runs r01 and r02 (511 cells per FIFO entry), r09 (partition
        placed), r57 (188,796 placed cells in all), r58 (the partition at
        FIFO_DEPTH 8 holds 15,659 placed cells, and the top testbench's
-       ``scan`` test fails at depths 8 and 10), r73 (183,277) and r81 with
-       r87 (8 x 14,792 + 35,281 = 153,617, 9.6% under 170,000), compared in
+       ``scan`` test fails at depths 8 and 10), r73 (183,277), r81 with
+       r87 (153,617) and r88 (8 x 14,709 + 34,978 = 152,650, 10.2% under
+       170,000), compared in
        the Lajes-FGD Design Specification, section 9.2. FIFO_DEPTH stays at
        12, and the difference to 170,000 is open in the pending row
    * - R12
@@ -199,11 +200,11 @@ not exist yet is marked planned.
        budgeted at 5,000 to 9,000.
      - Runs r14 and r19: no global-route overflow, 1,321 nets across the
        centre cut with M4 at 44.4%, on the provisional partition view.
-       After routing and extraction the router paths have +351.5 ps of
-       setup at SS from granule 0 to instance 7 and +403.1 ps from 7 to 0,
-       with M4 at 54.0% of the cut at global route (``8_final.router.txt``,
-       run r87). The routed tops of runs r40, r45, r48, r52, r54, r57, r83
-       and r86 read between +331.7 and +368.6 ps on the first path and
+       After routing and extraction the router paths have +316.4 ps of
+       setup at SS from granule 0 to instance 7 and +311.8 ps from 7 to 0,
+       with M4 at 51.7% of the cut at global route (``8_final.router.txt``,
+       run r88). The routed tops of runs r40, r45, r48, r52, r54, r57, r83,
+       r86 and r87 read between +331.7 and +368.6 ps on the first path and
        between +350.7 and +433.2 ps on the second
    * - S1
      - The frame carried 656,640 payload bits of 696,320, which takes

@@ -44,9 +44,9 @@ The block has three clock inputs, listed below.
 Inside the block ``core_clk`` has a balanced tree of about 450 ps insertion,
 at most 595 ps, with 100 ps of skew across all sinks. Each ``tx_clkN`` has at
 most 350 ps of insertion and 80 ps of skew inside its partition. Across
-both routed levels the ``core_clk`` sinks reach at most 566.9 ps at SS, with
-79.0 ps of skew as the Lajes-FGD Design Specification, section 5.1, defines
-it (run r87).
+both routed levels the ``core_clk`` sinks reach at most 567.2 ps at SS, with
+83.9 ps of skew as the Lajes-FGD Design Specification, section 5.1, defines
+it (run r88).
 
 3. Resets
 =========
@@ -247,8 +247,8 @@ analysis must be repeated with the chip's own points.
 
 The block keeps its static IR drop within 3% of the supply on each rail, 2%
 in the top grid and 1% inside each partition. The sign-off power figure
-behind it is 224.4 mW at TT on the top testbench's sustained workload (run
-r87). Each partition counts in it with the 6.82 mW of its own sign-off run,
+behind it is 224.1 mW at TT on the top testbench's sustained workload (run
+r88). Each partition counts in it with the 6.78 mW of its own sign-off run,
 and each SRAM with 5.87 mW from its Liberty view. The drop of the chip's
 own grid and bumps comes on top of it.
 
@@ -291,27 +291,96 @@ elements is ordered by the clock net at the flops' clock pins, its first
 and last flop kept in place, so a tester sees each flop at a position that
 the final netlist, not the placement, gives. The chains are listed below,
 as traced and shifted by ``make check-scan`` on the final netlists of the
-routed top and partition (runs r40 and r34, and with the same lengths on
-r83 and r81, run r85, and on r87).
+routed top and partition of run r88. Each also passes two lockup latches.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 22 18 20 20 20
+   :widths: 12 28 18 20 22
 
-   * - Chains
-     - Partition
+   * - Chain
+     - Partition chain
      - Top flops
      - Partition flops
      - Length and output
-   * - 0, 2, 4, 6, 8, 10, 12, 14
-     - ``u_framer0`` to ``u_framer7``, chain 0
+   * - 0
+     - ``u_framer0``, chain 0
      - 308
-     - 1,896
-     - 2,204, true
-   * - 1, 3, 5, 7, 9, 11, 13, 15
-     - ``u_framer0`` to ``u_framer7``, chain 1
+     - 1,897
+     - 2,205, inverted
+   * - 1
+     - ``u_framer0``, chain 1
      - 309
-     - 1,898
+     - 1,899
+     - 2,208, true
+   * - 2
+     - ``u_framer1``, chain 0
+     - 308
+     - 1,897
+     - 2,205, inverted
+   * - 3
+     - ``u_framer1``, chain 1
+     - 309
+     - 1,899
+     - 2,208, true
+   * - 4
+     - ``u_framer2``, chain 0
+     - 309
+     - 1,897
+     - 2,206, true
+   * - 5
+     - ``u_framer2``, chain 1
+     - 308
+     - 1,899
      - 2,207, inverted
+   * - 6
+     - ``u_framer3``, chain 0
+     - 309
+     - 1,897
+     - 2,206, true
+   * - 7
+     - ``u_framer3``, chain 1
+     - 309
+     - 1,899
+     - 2,208, true
+   * - 8
+     - ``u_framer4``, chain 0
+     - 308
+     - 1,897
+     - 2,205, inverted
+   * - 9
+     - ``u_framer4``, chain 1
+     - 309
+     - 1,899
+     - 2,208, true
+   * - 10
+     - ``u_framer5``, chain 0
+     - 308
+     - 1,897
+     - 2,205, inverted
+   * - 11
+     - ``u_framer5``, chain 1
+     - 309
+     - 1,899
+     - 2,208, true
+   * - 12
+     - ``u_framer6``, chain 0
+     - 309
+     - 1,897
+     - 2,206, true
+   * - 13
+     - ``u_framer6``, chain 1
+     - 308
+     - 1,899
+     - 2,207, inverted
+   * - 14
+     - ``u_framer7``, chain 0
+     - 309
+     - 1,897
+     - 2,206, true
+   * - 15
+     - ``u_framer7``, chain 1
+     - 309
+     - 1,899
+     - 2,208, true
 
-The chains hold 35,288 scan flops in all.
+The chains hold 35,306 scan flops in all.

@@ -856,8 +856,8 @@ corrected with the measured figures, and nothing is padded or cut.
 -----------------
 
 FIFO_DEPTH is 12, the top of the accepted range. The partition's measured
-cells are given below against the plan. The figures after placement come
-from the routed partition of run r81, which run r87 built again unchanged.
+cells are given below against the plan. The measured figures come from
+run r88, which built both levels with the synchronized reset assertion.
 
 .. list-table:: Cells of ``fgd_framer``
    :header-rows: 1
@@ -869,8 +869,8 @@ from the routed partition of run r81, which run r87 built again unchanged.
      - Run
    * - Synthesized logic and flops with scan
      - 16,500 (3,900 flops)
-     - 14,042 (3,796 flops)
-     - r09, r81
+     - 14,013 (3,796 flops)
+     - r09, r88
    * - FIFO of 12 entries, within the line above
      - 3,960 (330 an entry)
      - 6,130 (511 an entry)
@@ -881,23 +881,23 @@ from the routed partition of run r81, which run r87 built again unchanged.
      - r09
    * - Placed before the clock tree, synthesis buffers replaced
      -
-     - 13,478
-     - r81
+     - 13,458
+     - r88
    * - Clock tree
      - 800, with port buffers
      - 472
-     - r81
+     - r88
    * - Repair buffers after routing, hold buffers included
      - 1,000
-     - 1,420 (667 of them ``HB4xp67``)
-     - r81
+     - 1,354 (608 of them ``HB4xp67``)
+     - r88
    * - Total placed after routing
      - 18,300
-     - 14,792
-     - r81
+     - 14,709
+     - r88
 
 The top's own cells are given below in the same way, from its routed
-database of run r87, partitions, SRAMs, taps and fill aside.
+database of run r88, partitions, SRAMs, taps and fill aside.
 
 .. list-table:: Cells of ``lajes_fgd``, partitions and SRAMs aside
    :header-rows: 1
@@ -909,30 +909,30 @@ database of run r87, partitions, SRAMs, taps and fill aside.
      - Run
    * - Logic and flops with scan, tie cells included
      - 14,000 (4,600 flops)
-     - 23,113 (4,954 sequential cells)
-     - r87
+     - 23,011 (4,954 sequential cells)
+     - r88
    * - Repair buffers, crossbar repeaters and hold buffers on SRAM and
        scan inputs included
      - 7,500 to 12,800
-     - 10,996
-     - r87
+     - 10,803
+     - r88
    * - Clock tree, balance buffers included
      - within 2,500, with the ports
-     - 1,172
-     - r87
+     - 1,164
+     - r88
    * - Total placed after routing
      - 24,000 to 29,300
-     - 35,281
-     - r87
+     - 34,978
+     - r88
 
-The measured total is 8 x 14,792 + 35,281 = 153,617 placed cells, 9.6%
+The measured total is 8 x 14,709 + 34,978 = 152,650 placed cells, 10.2%
 under 170,000 and below the planned 170,400 to 175,700.
 
 The plan over-counted the partition's logic. Its FIFO costs 511 cells an
 entry instead of 330, because the 160 flops of an entry drive a 12-to-1
 read mux and the scan flop gives only QN, which adds an inverter for about
 one bit in four. The rest of the partition is 4,630 cells smaller than
-planned. The top's own logic is about 9,100 cells above its estimate, and its
+planned. The top's own logic is about 9,000 cells above its estimate, and its
 repair buffers lie within their planned range.
 
 Hold buffers make the difference between earlier builds and this one. A
@@ -966,6 +966,10 @@ changed it.
      - 35,281
      - Both levels with ``HB4xp67`` and scan runs ordered by clock net,
        153,617 in all
+   * - r88
+     - 14,709
+     - 34,978
+     - Reset assertion synchronized, 152,650 in all
 
 FIFO_DEPTH stays at 12. Below 170,000 the total comes nearest to it at the
 deepest FIFO, and 12 is the top of the accepted range. Depths 8 and 10

@@ -94,3 +94,7 @@ r87,6c62e12,fgd_framer,signoff,44.4,,3.5,0,0,14792,2527.0,"signoff run -j 4 with
 r87,6c62e12,lajes_fgd,final,20.9,0.0,8.6,0,0,35281,,"top from synthesis within make signoff (layout step 5825 s): synthesized netlist differs from r83's (28171.6 um2 against 28172.2; r83 was synthesized and placed on the slow view of r81's first post-route start, which the synthesis signature did not count); placement setup +27.5 ps; tree 2534 scan inputs reconnected over 918 run nets, target 490.7 ps, 233+93 balance buffers, 1525 hold buffers, +10.5/+0.6; groute 0 overflow 735577 um, 266 buffers in 7 nets, 606+78 hold buffers, +8.2/-4.6; eco before +28.7/-8.1, 976 new or resized (422 HB4xp67), reroute 9570 1730 1337 32 4 4 0 violations in 37 min peak 32.1 GB; Vt 5 swaps +19.9 to +20.9; core_clk 448.5 to 515.9 ps SS, 257.0 to 316.5 FF; router paths +351.5 and +403.1 ps; 153617 placed cells in all"
 r87,6c62e12,lajes_fgd,signoff,21.6,,8.6,0,0,35281,4991.0,"signoff run -j 4 within make signoff with the partition's run beside it: SIGNOFF PASS, 29 checks, 65 min; setup +21.6 ps SS hold +8.6 ps SS (+10.9 FF) power 224.4 mW ir 1.45% drc 0 port skew 14.3 ps clock skew 67.5 ps clock-pin slew 49.1 ps wire 650897 um coverage 97.9/98.1 mutants 86.7/95; record 19 of 19 against r86's figures"
 r87,6c62e12,lajes_fgd,flat,14.7,,8.6,,,,,"own checks within make signoff, each with its self-test, all pass: flat timing core_clk insertion 566.9 ps SS 357.6 FF, skew 79.0 SS 76.6 FF, top branch 61.0 ps SS (the eight gate_disable flops latest, 554.1 ps), setup +14.7 hold +8.6 SS, hold +10.0 FF, shift passes, gate enables +379.9 setup +361.6 hold at least; check-skew-lajes_fgd insertion 554.1 SS 339.9 FF, spreads 11.6/10.1 and 11.7/10.5; check-scan 16 chains 35288 flops; check-slvt 0%; check-x; both floorplan checks; handoff collected"
+r88,a615556,fgd_framer,final,48.5,0.0,4.1,0,0,14709,,"partition from synthesis with the synchronized reset assertion, make from an empty build folder in a clone of a615556, 48 min: 3796 flops all swapped to scan flops; groute repair +24.0/+3.2; eco +56.5/+1.7 before extraction; final core_clk +48.5/+4.1 tx_clk +259.6/+9.8; 1354 repair buffers (608 HB4xp67)"
+r88,a615556,fgd_framer,signoff,45.5,,2.8,0,0,14709,2510.1,"signoff run -j 3 --record on r88's partition: 24 passed, crossings failed on its shift-mode reset entry (matches no crossing; entry dropped in 51d8822, crossings then 7 of 7); setup +45.5 SS hold +2.8 FF power 6.783 mW ir 0.32% coverage 100/100 mutants 93.3/95; figures written to runs/signoff.csv"
+r88,a615556,lajes_fgd,final,9.5,0.0,10.2,0,0,34978,,"top from synthesis on r88's partition views, make in the same clone, 79 min: tree 2502 scan inputs reconnected over 916 run nets, 1431 hold buffers, +11.3/+2.0; groute 0 overflow 729227 um, -25.2/-22.5 before its repair, -2.5/-5.8 after; eco before +11.2/-11.3, 1023 new or resized (556 HB4xp67), reroute 1650 1438 60 2 2 0 violations, 33 min peak 31.3 GB; Vt 2 swaps +9.5; router paths +316.4 and +311.8 ps; 152650 placed cells in all"
+r88,a615556,lajes_fgd,signoff,6.9,,10.2,0,0,34978,4960.7,"signoff run -j 8 --record on r88's layout: 26 passed; gatesim 0 of 24 (fgd_framer's assertion fired at time 0 from random starts, the partition being simulated as RTL; bench turns assertions off until reset in b51c413) and levels (the partition's record run had failed); setup +6.9 ps SS (scan_out[1] output path) hold +14.6 SS +10.2 FF power 224.1 mW ir 1.47% port skew 24.2 ps clock-pin slew 48.9 ps coverage 99.4/99.5 mutants 86.7/95; figures written to runs/signoff.csv"
