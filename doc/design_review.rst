@@ -73,8 +73,9 @@ not exist yet is marked planned.
        the plain Gray copy at depth 12 must fail it
    * - R4
      - At n = 8 with ``tx_clk0`` at +100 ppm and ``tx_clk1`` at -100 ppm,
-       instance 0 loses about 165,000 granules a second against a margin of
-       about 135, and underflows within a millisecond.
+       instance 0 loses about 165,000 granules a second against a holding
+       of 110 to 140 granules (Lajes-FGD Interface Specification,
+       section 6.3), and underflows within a millisecond.
      - Serious
      - None inside the frame, because no buffer absorbs a sustained
        difference. The enabled instances of a group must share one
@@ -84,8 +85,8 @@ not exist yet is marked planned.
        ``underflow`` runs instance 5 at 2% fast, so that it runs dry within
        microseconds, and fails unless the underflow falls between 110 and
        140 granules of drift, the others stay bit-exact and gap-free, and
-       instance 5 rejoins. The 0.82 ms absorb time at 200 ppm is not
-       simulated
+       instance 5 rejoins. The 0.67 to 0.85 ms after the group start in
+       which that holding absorbs 200 ppm is not simulated
    * - R5
      - A stop packet at write index F + 110 finds frame generators anywhere
        from F - 18 to F + 10, so whether frame F carries the new map depends

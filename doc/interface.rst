@@ -319,8 +319,9 @@ register but set ``EVENTS.packet_error``.
      - 0
      - [7:0] running instances, [15:8] instances that are active or being
        started but not yet running, [16] group started, [17] staged update
-       pending. A read transferred at least two cycles after a write that
-       starts an instance shows it in [15:8]; one in the next cycle may not
+       pending. A read transferred at least ``ceil(8 / n) + 2`` cycles
+       after a write that starts an instance shows it in [15:8] (3 at
+       n = 8, 10 at n = 1); an earlier one may not
    * - 0x11
      - ``EVENTS``
      - RW1C
