@@ -98,3 +98,6 @@ r88,a615556,fgd_framer,final,48.5,0.0,4.1,0,0,14709,,"partition from synthesis w
 r88,a615556,fgd_framer,signoff,45.5,,2.8,0,0,14709,2510.1,"signoff run -j 3 --record on r88's partition: 24 passed, crossings failed on its shift-mode reset entry (matches no crossing; entry dropped in 51d8822, crossings then 7 of 7); setup +45.5 SS hold +2.8 FF power 6.783 mW ir 0.32% coverage 100/100 mutants 93.3/95; figures written to runs/signoff.csv"
 r88,a615556,lajes_fgd,final,9.5,0.0,10.2,0,0,34978,,"top from synthesis on r88's partition views, make in the same clone, 79 min: tree 2502 scan inputs reconnected over 916 run nets, 1431 hold buffers, +11.3/+2.0; groute 0 overflow 729227 um, -25.2/-22.5 before its repair, -2.5/-5.8 after; eco before +11.2/-11.3, 1023 new or resized (556 HB4xp67), reroute 1650 1438 60 2 2 0 violations, 33 min peak 31.3 GB; Vt 2 swaps +9.5; router paths +316.4 and +311.8 ps; 152650 placed cells in all"
 r88,a615556,lajes_fgd,signoff,6.9,,10.2,0,0,34978,4960.7,"signoff run -j 8 --record on r88's layout: 26 passed; gatesim 0 of 24 (fgd_framer's assertion fired at time 0 from random starts, the partition being simulated as RTL; bench turns assertions off until reset in b51c413) and levels (the partition's record run had failed); setup +6.9 ps SS (scan_out[1] output path) hold +14.6 SS +10.2 FF power 224.1 mW ir 1.47% port skew 24.2 ps clock-pin slew 48.9 ps coverage 99.4/99.5 mutants 86.7/95; figures written to runs/signoff.csv"
+r88,cfa44ac,fgd_framer,signoff,45.5,,2.8,0,0,14709,2510.1,"signoff run -j 4 within make signoff on r88's layout (layout steps up to date): SIGNOFF PASS, 26 checks, 31 min; setup +45.5 ps SS hold +2.8 ps FF power 6.783 mW ir 0.32% drc 0 port skew 18.4 ps clock skew 46.9 ps coverage 100/100 mutants 93.3/95; record 19 of 19"
+r88,cfa44ac,lajes_fgd,signoff,6.9,,10.2,0,0,34978,4960.7,"signoff run -j 4 within make signoff on r88's layout with the partition's run beside it: SIGNOFF PASS, 29 checks, 62 min; setup +6.9 ps SS (scan_out[1] output path) hold +14.6 ps SS (+10.2 FF) power 224.1 mW ir 1.47% drc 0 port skew 24.2 ps clock skew 72.3 ps clock-pin slew 48.9 ps wire 649843 um coverage 99.4/99.5 mutants 86.7/95 gatesim 24 of 24; record 19 of 19"
+r88,cfa44ac,lajes_fgd,flat,9.7,,8.3,,,,,"own checks within make signoff (11 of 11 steps, 1 h 33 min), each with its self-test, all pass: flat timing core_clk insertion 567.2 ps SS 355.4 FF, skew 83.9 SS 87.1 FF, top branch 73.3 ps SS, setup +9.7 hold +14.6 SS, hold +8.3 FF, shift +14.6/+9.5, gate enables +370.4 at least at SS; tx_clk flat at most 164.1 ps skew 14.5 ps; check-scan 16 chains 35306 flops; check-slvt 0%; check-x; both floorplan checks; handoff collected"

@@ -11,95 +11,91 @@ hardened partition `fgd_framer` each frame one instance.
 
 ![Routed top level](doc/images/lajes_fgd_routed.png)
 
-The routed top level (run r87; M3 and M4 only): eight partitions on the north
+The routed top level (run r88; M3 and M4 only): eight partitions on the north
 edge, the staging SRAMs and their columns below them, the router logic's
 wiring around the trunk above the PLL keep-out (black) on the south edge.
 The placement is in `doc/images/lajes_fgd_placed.png` and the routed
-partition in `doc/images/fgd_framer_routed.png` (both run r87).
+partition in `doc/images/fgd_framer_routed.png` (both run r88).
 
 ## Status
 
-The figures on this page come from run r87 unless another run is named;
+The figures on this page come from run r88 unless another run is named;
 runs/runs.csv gives the commit of each run, and runs/*.rst a record of each
 run that decided something.
 
-**Signed off.** `make signoff` from a clean checkout of commit 6c62e12, in
-an empty build folder at the pinned 4 threads, built both levels to GDS, ran
-both sign-off runs and every project check, and passed all 11 steps in
-3 h 40 min (run r87, record runs/r87_make_signoff_clean.rst):
+**Signed off.** Both levels were built to GDS by make from an empty build
+folder in a clean clone of commit a615556, at the pinned 4 threads
+(2 h 7 min). `make signoff` then ran on that build at commit cfa44ac, whose
+changes to the layout's inputs left every layout stage up to date, and
+passed all 11 steps in 1 h 33 min (run r88, record
+runs/r88_reset_assertion.rst):
 
-* the partition `fgd_framer`: SIGNOFF PASS, 26 checks: setup +44.4 ps at
-  SS, hold +3.5 ps at FF, 14,792 placed cells, power 6.820 mW, IR drop
-  0.33%, drc 0 violations, lvs, port skew 21.7 ps, coverage 100% and 100%,
-  mutants 93.3% and 95%. Its netlist, DEF and views are those of run r81,
-  its GDS has r81's geometry, and its SPEF differs only in the date line;
-* the top `lajes_fgd` on those views: SIGNOFF PASS, 29 checks: setup
-  +21.6 ps at SS, hold +8.6 ps at SS and +10.9 ps at FF (the worst of both
-  modes and three corners), drc 0 violations, lvs, electrical, clocks
-  (port skew 14.3 ps, clock-pin slew 49.1 ps), levels, power 224.4 mW, IR
-  drop 1.45%, bench, goals, coverage 97.9% and 98.1%, mutants 86.7% and
+* the partition `fgd_framer`: SIGNOFF PASS, 26 checks: setup +45.5 ps at
+  SS, hold +2.8 ps at FF, 14,709 placed cells, power 6.783 mW, IR drop
+  0.32%, drc 0 violations, lvs, port skew 18.4 ps, coverage 100% and 100%,
+  mutants 93.3% and 95%;
+* the top `lajes_fgd` on the partition's views: SIGNOFF PASS, 29 checks:
+  setup +6.9 ps at SS, hold +14.6 ps at SS and +10.2 ps at FF (the worst of
+  both modes and three corners), drc 0 violations, lvs, electrical, clocks
+  (port skew 24.2 ps, clock-pin slew 48.9 ps), levels, power 224.1 mW, IR
+  drop 1.47%, bench, goals, coverage 99.4% and 99.5%, mutants 86.7% and
   95%, gatesim, equiv, record;
 * every project check, each with its self-test: flat timing in both modes
-  at SS and FF (core_clk insertion 566.9 ps at SS against 595 ps, skew
-  79.0 ps at SS and 76.6 ps at FF against 100 ps, functional setup
-  +14.7 ps, hold +8.6 ps at SS and +10.0 ps at FF, the regional gate
+  at SS and FF (core_clk insertion 567.2 ps at SS against 595 ps, skew
+  83.9 ps at SS and 87.1 ps at FF against 100 ps, functional setup
+  +9.7 ps, hold +14.6 ps at SS and +8.3 ps at FF, the regional gate
   enables), both levels' clock-tree checks, scan shift through all 16
-  chains (35,288 flops), SLVT share (0%), the four-state check and both
+  chains (35,306 flops), SLVT share (0%), the four-state check and both
   floorplan checks; the hand-off views were collected from this build.
 
-The top of r87 is not the top of run r86, which signed off before it
-(setup +14.2 ps, hold +4.2 ps): r86 kept the synthesis and placement of
-r83, made on an earlier slow view of the partition, because the top's
-synthesis stage counted only the partition's LEF. That stage now also
-counts the partition's slow view, which synthesis reads. A signature
-decides only whether a stage runs again, so from an empty build folder the
-flow of main builds r87's design. Its synthesis stage, run again on r87's
-partition views, gave r87's netlist; the whole build was not run again.
+The top's setup margin is +6.9 ps at SS, against +21.6 ps in run r87. Its
+worst path is the functional-mode output path of `scan_out[1]` from
+partition 0 against its 470 ps output delay, 337.0 ps of it the partition
+view's clock-to-output. r87's worst path was not read, so the cause of the
+change is not given.
 
-The flow on main since commit b749977 (record
-runs/r81_fgd_framer_rewritten_flow.rst) gives the partition a 720 ps
-`scan_out` budget and a post-route hold repair stage, lets every hold
-repair use the kit's `HB4xp67` hold buffer, orders each level's scan runs
-by clock net after the tree, repairs the top at global route on whole
-global routes, and builds the top's tree without the views' insertion
-delay (runs r83 and r86).
+Run r88 is the design after the reset assertion was synchronized (commit
+a615556): both reset synchronizers are two-flop synchronizers for assertion
+as well as release, so every output and every flop that drives one changes
+only on its clock's edge when a reset is asserted, and the partition's FIFO
+write pointer holds until its transmit side is in reset. The minimum low time
+of `tx_rst_nN` is now 12 core cycles (11.3 ns). The record is
+runs/r88_reset_assertion.rst.
 
-CI of commit 54709c4 (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 8 minutes; the commits after it change only this page,
-the run table and a run record.
+CI of commit cfa44ac (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 11 minutes.
 
 Open, in `signoff/pending` with its figure:
 
-* the placed total, 153,617 (8 x 14,792 + 35,281) against about 170,000:
-  9.6% under, where r73 was 8% over (183,277). The hold buffers that made
-  the excess are mostly gone: each scan run is ordered by clock net after
-  the tree, and the hold repairs use the kit's hold buffer. FIFO_DEPTH
-  stays at 12, the top of the accepted range, which comes nearest to
-  170,000; the top testbench's scan test fails at depths 8 and 10 (r58).
-  Nothing is padded.
+* the placed total, 152,650 (8 x 14,709 + 34,978) against about 170,000:
+  10.2% under. The hold buffers that once made an excess (r73: 183,277)
+  are mostly gone: each scan run is ordered by clock net after the tree,
+  and the hold repairs use the kit's hold buffer. FIFO_DEPTH stays at 12,
+  the top of the accepted range, which comes nearest to 170,000; the top
+  testbench's scan test fails at depths 8 and 10 (r58). Nothing is padded.
 
-The RTL is frozen at commit e777f65. Sustained throughput at n = 8 and n = 5
-and the stop and restart of one instance mid-traffic with the others
-bit-exact pass in the top-level testbench, and `signoff run --early` passes
-on both levels (partition on its placed database in CI, top on its
-synthesized netlist in CI). No miss of these runs calls for an RTL change:
-each has a fix in the flow. Later RTL changes need a reason from a report,
-a review or a failing test.
+The RTL was last changed at commit a615556, for the reset assertion, with
+the benches that test it at d4df238 and b51c413. Sustained throughput at
+n = 8 and n = 5 and the stop and restart of one instance mid-traffic with
+the others bit-exact pass in the top-level testbench, and
+`signoff run --early` passes on both levels (partition on its placed
+database in CI, top on its synthesized netlist in CI). Later RTL changes
+need a reason from a report, a review or a failing test.
 
 | Item | State |
 |---|---|
-| Interface and design specifications, review table, reference model | Closed: every review finding has its fix and its test or run |
-| RTL of both levels, full size (FIFO_DEPTH 12) | Frozen at e777f65 |
-| Top-level testbench, 12 runs | Passes; throughput at n = 8 and n = 5 and instance restart pass (r57, r61, r74, r84, r86, r87) |
-| Coverage and mutants, both levels | Pass (r87, and before it r35 to r86); in CI |
-| Partition `fgd_framer`, RTL to GDS | Signed off (r87, as r81): routed with no router violations, a post-route hold repair, DRC and LVS clean, setup +44.4 ps, hold +3.5 ps, IR drop 0.33%, 14,792 placed cells |
-| Top `lajes_fgd`, clock tree | Built (r87): one insertion target for top flops, SRAM clock pins and partition flops, each partition counted at the midpoint of its view's tree paths (181.3 ps at SS), set by the branch balance alone (the tree builder runs without the views' insertion delay); each regional gate where the tree builder puts it, its enable flop beside it; 448.5 to 515.9 ps at SS (67.5 ps) and 257.0 to 316.5 ps at FF (59.5 ps) after routing; sign-off clocks passes; flat insertion 566.9 ps and skew 79.0 ps at SS |
-| Top routing and GDS | Done (r87): global route with no overflow, the post-route repair's reroute ended with no router violations (7 passes, 37 min on 12 threads), GDS merged with the partitions'; drc 0 violations and LVS pass |
-| Top sign-off | **Signed off**: SIGNOFF PASS on the r87 database (29 checks passed) within `make signoff`; before it r86, r84 and r74 |
-| `make signoff` and own scripts | From a clean checkout of 6c62e12 (r87): 11 steps passed, 0 failed; before it 1ce2157 (r57: 9 passed, 2 failed, since closed) and b438be4 (r67: 11 passed) |
-| Hand-off views (`make handoff`) | Collected from r87, with a manifest |
-| Size against about 170,000 placed cells | Open: 153,617 (8 x 14,792 + 35,281, r87), 9.6% under; r73 held 183,277, mostly hold buffers on scan inputs, which the scan order by clock net and the kit's hold buffer removed (r76, r81); FIFO_DEPTH stays at 12, the top of its range; depths 8 and 10 fail the top testbench's scan test (r58) |
-| Post-route closure | Both levels repair on the extracted routes and route every net again from its guides (`flow/common/eco.tcl`): the partition's hold at 10 ps with the kit's hold buffer, then `BUFx2`, then a hold buffer at each register pin still short and the RVT twin at a short output port's driver (r81); the top's clock repeaters, slew, and hold with 30 ps more asked of the ingress ports and scan inputs (r48 to r87); `vt_swap.tcl` then closes the top's setup by RVT-to-LVT swaps in place (5 in r87) |
+| Interface and design specifications, review table, reference model | Closed: every review finding has its fix and its test or run (S6: reset assertion, r88) |
+| RTL of both levels, full size (FIFO_DEPTH 12) | Last changed at a615556 (reset assertion synchronized) |
+| Top-level testbench, 12 runs | Passes (r88); every output's reset edges, changes only on clock edges, resets at eight phases, instance stops and writes of N mid-traffic, throughput at n = 8 and n = 5 and instance restart |
+| Coverage and mutants, both levels | Pass (r88; top 99.4% and 99.5%, mutants 86.7% and 95%); in CI |
+| Partition `fgd_framer`, RTL to GDS | Signed off (r88): routed with no router violations, a post-route hold repair, DRC and LVS clean, setup +45.5 ps, hold +2.8 ps, IR drop 0.32%, 14,709 placed cells |
+| Top `lajes_fgd`, clock tree | Built (r88): one insertion target for top flops, SRAM clock pins and partition flops, each partition counted at the midpoint of its view's tree paths (180.3 ps at SS), set by the branch balance alone; each regional gate where the tree builder puts it, its enable flop beside it; top flops 443.6 to 515.9 ps at SS after routing; flat insertion 567.2 ps and skew 83.9 ps at SS |
+| Top routing and GDS | Done (r88): global route with no overflow, the post-route repair's reroute ended with no router violations (33 min on 12 threads, peak 31.3 GB), GDS merged with the partitions'; drc 0 violations and LVS pass |
+| Top sign-off | **Signed off**: SIGNOFF PASS on the r88 database (29 checks passed) within `make signoff`; before it r87, r86, r84 and r74 on earlier RTL |
+| `make signoff` and own scripts | 11 steps passed, 0 failed (r88: layout of a615556 built from an empty build folder, sign-off at cfa44ac); before it 6c62e12 (r87, clean checkout: 11 passed), 1ce2157 (r57: 9 passed, 2 failed, since closed) and b438be4 (r67: 11 passed) |
+| Hand-off views (`make handoff`) | Collected from r88, with a manifest |
+| Size against about 170,000 placed cells | Open: 152,650 (8 x 14,709 + 34,978, r88), 10.2% under; FIFO_DEPTH stays at 12, the top of its range; depths 8 and 10 fail the top testbench's scan test (r58) |
+| Post-route closure | Both levels repair on the extracted routes and route every net again from its guides (`flow/common/eco.tcl`): the partition's hold with the kit's hold buffer, then `BUFx2`, then a hold buffer at each register pin still short and the RVT twin at a short output port's driver (r81); the top's clock repeaters, slew, and hold with 30 ps more asked of the ingress ports and scan inputs (r48 to r88); `vt_swap.tcl` then closes the top's setup by RVT-to-LVT swaps in place (2 in r88) |
 
 ## Targets and measured figures
 
@@ -109,25 +105,25 @@ typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +44.4 ps at SS; top +21.6 ps at SS; flat +14.7 ps at SS | r87 |
-| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +170.3 ps in the flow); top tx paths met; flat +170.3 ps | r87 |
-| Hold | 8 ps uncertainty, SS and FF | Partition +3.5 ps at FF (shift +4.1 ps); top +8.6 ps at SS and +10.9 ps at FF in both modes; flat +8.6 ps at SS and +10.0 ps at FF, both modes | r87 |
-| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off items sdc and slack pass) | r87 |
-| Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r87 |
-| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flat, within each analysis and without derate: insertion 566.9 ps at SS and 357.6 ps at FF; skew 79.0 ps at SS and 76.6 ps at FF, top branch 61.0 ps, gated branches 50.4 to 65.9 ps at SS (r83: insertion 618.9 ps). Flow, mean arrival a sink: 448.5 to 515.9 ps at SS | r87 |
-| tx_clk insertion and skew | 350 ps and 80 ps a partition | Partition alone 167.8 ps and 41.0 ps at SS (derated late maximum less early minimum); flat at most 170.0 ps, skew 16.5 ps within each analysis, at SS | check-skew-fgd_framer and flat timing, r87 |
-| Port-register spread | 25 ps from the level's mean | Partition 8.0 and 4.8 ps (core_clk), 8.0 and 8.7 ps (tx_clk) at SS and FF (own check), port skew 21.7 ps (sign-off); top ingress 11.6 and 10.1 ps, ready and status 11.7 and 10.5 ps (own check), port skew 14.3 ps (sign-off) | r87 |
-| Starting utilization, partition | 58% | 57.7% (scan flop areas); 63.5% after routing | check-floorplan, r87 |
-| Channels | 12 um or narrower | 6.21 um | check-floorplan-lajes_fgd, r87 |
-| SLVT share | 32% of cells or fewer | 0% at both levels (the flow uses LVT and RVT only; the Vt swap uses LVT) | check-slvt, r87 |
-| Static IR drop | 3% (2% top, 1% partition) | Partition 0.33%; top 1.45% with the bump feed points | r87 |
+| Clock, core_clk | 1.0625 GHz (941.1 ps in the constraints) | Partition setup +45.5 ps at SS; top +6.9 ps at SS; flat +9.7 ps at SS | r88 |
+| Clock, tx_clk | about 699 MHz (1430.0 ps in the constraints) | Partition tx paths met (setup +259.6 ps in the flow); top tx paths met; flat +294.7 ps | r88 |
+| Hold | 8 ps uncertainty, SS and FF | Partition +2.8 ps at FF (shift +4.4 ps); top +14.6 ps at SS and +10.2 ps at FF in both modes; flat +14.6 ps at SS and +8.3 ps at FF in the functional mode, +14.6 and +9.5 ps in the shift mode | r88 |
+| Ingress input delay, ready and status output delay | 425 ps, 470 ps | Constrained as specified (sign-off items sdc and slack pass) | r88 |
+| Encoder output delay | 570 ps of tx_clk | Constrained as specified at both levels; met | r88 |
+| core_clk insertion and skew | 595 ps and 100 ps across top and partitions | Flat, within each analysis and without derate: insertion 567.2 ps at SS and 355.4 ps at FF; skew 83.9 ps at SS and 87.1 ps at FF, top branch 73.3 ps, gated branches 50.1 to 66.7 ps at SS | r88 |
+| tx_clk insertion and skew | 350 ps and 80 ps a partition | Partition alone 161.9 ps and 38.5 ps at SS (derated late maximum less early minimum); flat at most 164.1 ps, skew 14.5 ps within each analysis, at SS | check-skew-fgd_framer and flat timing, r88 |
+| Port-register spread | 25 ps from the level's mean | Partition 6.0 and 3.7 ps (core_clk), 7.1 and 7.2 ps (tx_clk) at SS and FF (own check); top ingress 23.9 and 21.4 ps, ready and status 21.2 and 16.4 ps (own check), port skew 24.2 ps (sign-off) | r88 |
+| Starting utilization, partition | 58% | 57.9% (scan flop areas); 63.6% after routing | check-floorplan, r88 |
+| Channels | 12 um or narrower | 6.32 um | check-floorplan-lajes_fgd, r88 |
+| SLVT share | 32% of cells or fewer | 0% at both levels (the flow uses LVT and RVT only; the Vt swap uses LVT) | check-slvt, r88 |
+| Static IR drop | 3% (2% top, 1% partition) | Partition 0.32%; top 1.47% with the bump feed points | r88 |
 | Layers | Partition M1 to M6, top M1 to M7, M8 and M9 power | Held by the flow settings and pins | check-floorplan |
-| Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | partition sign-off bench (top RTL) and top sign-off goals, r87 |
-| Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r87 |
-| Coverage | 90% of lines and branches | Partition 100% and 100%; top 97.9% and 98.1% | r87 |
-| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r87 |
-| Placed cells | about 170,000 | 153,617 (8 x 14,792 routed partitions, 35,281 routed top); open, 9.6% under | r87 |
-| Scan | 16 top chains through one partition chain each | 16 chains of 2,204 and 2,207 flops (35,288) shift at their traced length | check-scan, r87 |
+| Sustained gaps, n = 8 and n = 5 | 0 | 0 and 0 | partition sign-off bench (top RTL) and top sign-off goals, r88 |
+| Ingress peak at n = 8 | 1.0 word a cycle | 1.0 | r88 |
+| Coverage | 90% of lines and branches | Partition 100% and 100%; top 99.4% and 99.5% | r88 |
+| Mutants | 85% of 30, 70% of 20 in control | Partition 93.3% and 95%; top 86.7% and 95% | r88 |
+| Placed cells | about 170,000 | 152,650 (8 x 14,709 routed partitions, 34,978 routed top); open, 10.2% under | r88 |
+| Scan | 16 top chains through one partition chain each | 16 chains of 2,205 to 2,208 flops (35,306) shift at their traced length | check-scan, r88 |
 
 ## Documents
 
