@@ -62,8 +62,9 @@ write pointer holds until its transmit side is in reset. The minimum low time
 of `tx_rst_nN` is now 12 core cycles (11.3 ns). The record is
 runs/r88_reset_assertion.rst.
 
-CI of commit cfa44ac (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 11 minutes.
+CI of commit b5496c6 (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 8 minutes; the commit after it changes only this page.
+CI of cfa44ac, the commit that `make signoff` ran at, also passed 7 of 7.
 
 Open, in `signoff/pending` with its figure:
 
