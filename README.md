@@ -24,8 +24,8 @@ runs/runs.csv gives the commit of each run, and runs/*.rst a record of each
 run that decided something.
 
 **Signed off.** Both levels were built to GDS by make from an empty build
-folder in a clean clone of commit a615556, at the pinned 4 threads
-(2 h 7 min). `make signoff` then ran on that build at commit cfa44ac, whose
+folder in a clean clone of commit a615556, at the pinned 4 threads (12
+for the post-route reroutes), in 2 h 7 min. `make signoff` then ran on that build at commit cfa44ac, whose
 changes to the layout's inputs left every layout stage up to date, and
 passed all 11 steps in 1 h 33 min (run r88, record
 runs/r88_reset_assertion.rst):
@@ -54,16 +54,13 @@ partition 0 against its 470 ps output delay, 337.0 ps of it the partition
 view's clock-to-output. r87's worst path was not read, so the cause of the
 change is not given.
 
-Run r88 is the design after the reset assertion was synchronized (commit
-a615556): both reset synchronizers are two-flop synchronizers for assertion
-as well as release, so every output and every flop that drives one changes
-only on its clock's edge when a reset is asserted, and the partition's FIFO
-write pointer holds until its transmit side is in reset. The minimum low time
-of `tx_rst_nN` is now 12 core cycles (11.3 ns). The record is
-runs/r88_reset_assertion.rst.
+Run r88 built the RTL of commit a615556, in which both reset synchronizers
+are two-flop synchronizers for assertion as well as release, so every output
+and every flop that drives one changes only on its clock's edge when a reset
+is asserted (Interface Specification, section 8).
 
 CI of commit b5496c6 (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 8 minutes; the commit after it changes only this page.
+passed, 0 failed, in 8 minutes; the commits after it change only this page.
 CI of cfa44ac, the commit that `make signoff` ran at, also passed 7 of 7.
 
 Open, in `signoff/pending` with its figure:
