@@ -293,4 +293,9 @@ not exist yet is marked planned.
        of ``enc_valid`` and ``enc_data`` change only while ``tx_clk`` is
        high after an edge. On the earlier RTL these fail in ``resets_core``,
        ``resets_tx``, ``small_n``, both ``sweep`` runs, ``config`` and
-       ``fgd_framer_tb +restart`` (run r88)
+       ``fgd_framer_tb +restart`` (run r88). Edge counts are checked after
+       ``core_rst_n`` and ``tx_rst_nN``; a stop by ``ENABLE`` or a write of
+       N is checked only against a looser bound, 12 core cycles and 8 tx
+       cycles after the boundary. The 8 tx cycles of the Lajes-FGD
+       Interface Specification, section 7.3, are derived from the
+       synchronizer's edges and not simulated at that bound
