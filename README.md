@@ -59,9 +59,8 @@ are two-flop synchronizers for assertion as well as release, so every output
 and every flop that drives one changes only on its clock's edge when a reset
 is asserted (Interface Specification, section 8).
 
-CI of commit b5496c6 (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 8 minutes; the commits after it change only this page
-and the review table.
+CI of commit bf3de3a (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 9 minutes; the commit after it changes only this page.
 CI of cfa44ac, the commit that `make signoff` ran at, also passed 7 of 7.
 
 Open, in `signoff/pending` with its figure:
