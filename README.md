@@ -24,11 +24,11 @@ runs/runs.csv gives the commit of each run, and runs/*.rst a record of each
 run that decided something.
 
 **Signed off.** Both levels were built to GDS by make from an empty build
-folder in a clean clone of commit a615556, at the pinned 4 threads (12
-for the post-route reroutes), in 2 h 7 min. `make signoff` then ran on that build at commit cfa44ac, whose
-changes to the layout's inputs left every layout stage up to date, and
-passed all 11 steps in 1 h 33 min (run r88, record
-runs/r88_reset_assertion.rst):
+folder in a clean clone of commit a615556, at the pinned 4 threads (12 for
+the post-route reroutes), in 2 h 7 min. `make signoff` then ran on that
+build at commit cfa44ac, whose changes to the layout's inputs left every
+layout stage up to date, and passed all 11 steps in 1 h 33 min (run r88,
+record runs/r88_reset_assertion.rst):
 
 * the partition `fgd_framer`: SIGNOFF PASS, 26 checks: setup +45.5 ps at
   SS, hold +2.8 ps at FF, 14,709 placed cells, power 6.783 mW, IR drop
@@ -60,7 +60,7 @@ and every flop that drives one changes only on its clock's edge when a reset
 is asserted (Interface Specification, section 8).
 
 CI of commit bf3de3a (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 9 minutes; the commit after it changes only this page.
+passed, 0 failed, in 9 minutes; the commits after it change only this page.
 CI of cfa44ac, the commit that `make signoff` ran at, also passed 7 of 7.
 
 Open, in `signoff/pending` with its figure:
