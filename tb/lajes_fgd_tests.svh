@@ -257,6 +257,12 @@ task automatic test_resets_core();
         bring_up(8, calendar_of(slices), 8'hFF, 20'(random32()), 8'(random32()));
         wait_lanes(8'hFF, 0, 300 + random_below(400));
 
+        // A packet error sets EVENTS[8] before the fall; the read after the
+        // reset expects EVENTS clear
+        send_raw(8'h00, ADDR_GROUP_ID, 32'h1);
+        read_expect(ADDR_EVENTS, 32'h100, 32'h100);
+        wait_packets();
+
         // Reads whose responses are due around the fall
         read_reg(ADDR_ID);
         read_reg(ADDR_CALENDAR);
@@ -297,7 +303,7 @@ task automatic test_resets_core();
         wait_packets();
         wait_cycles(80);
         read_reg(ADDR_STATUS);
-        read_reg(ADDR_EVENTS);
+        read_expect(ADDR_EVENTS, 32'h0, 32'hFFFF_FFFF);
         wait_packets();
     end
 
