@@ -1024,7 +1024,10 @@ expect. Its runs are selected by ``+test=NAME`` and are listed below.
        resets together, each at its minimum length. Every change of
        ``ing_ready``, ``sts_valid``, ``sts_data`` and the encoder outputs
        must fall in the time step of its own clock's edge, and each output
-       must fall on the edges of the Interface Specification, section 8
+       must fall on the edges of the Interface Specification, section 8.
+       Before each of the ten falls with traffic a packet error sets
+       ``EVENTS[8]``, read back as set; after the reset ``EVENTS`` must
+       read 0
    * - ``resets_tx +seed=4``
      - Sixteen transmit resets of 11.3 ns, eight at eight phases of their
        own tx clock and eight spread over three core cycles, each instance

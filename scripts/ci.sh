@@ -12,7 +12,7 @@ mkdir -p "$out"
 
 # One group a line: name, then the command
 groups=(
-  "function_top|signoff run signoff/lajes_fgd.toml -j $NUM_CORES --only lock,design,bench,coverage,mutants --out $out/signoff_lajes_fgd"
+  "function_top|signoff run signoff/lajes_fgd.toml -j $NUM_CORES --only lock,design,bench,coverage,mutants,faults --out $out/signoff_lajes_fgd"
   "function_partition|signoff run signoff/fgd_framer.toml -j $NUM_CORES --only lock,design,bench,coverage,mutants --out $out/signoff_fgd_framer"
   "model|python3 -m pytest -q tests/test_model.py"
   "fifo|make --no-print-directory test-fifo"

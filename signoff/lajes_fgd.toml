@@ -134,6 +134,16 @@ names  = ["scan_lockup*"]
 reason = "lockup latches (DLLx1) where each top chain passes from the top tree into its partition's transmit tree"
 
 # ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# EVENTS keeps its bits through a core reset when its reset is removed; the
+# resets_core run reads EVENTS[8] set before each fall and 0 after it
+[[fault]]
+patch = "tests/faults/events_no_reset.patch"
+fails = "bench:run/test=resets_core,seed=3"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

@@ -153,11 +153,15 @@ signed off.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks on both levels, the
-model tests, the FIFO unit bench, the four-state reset check, the partition
-flow through placement with its constraint checks, the floorplan and scan
-rule check, and `signoff run --early` on both levels, and closes with one
-line `ci: N passed, N failed`.
+command's lock, design, bench, coverage and mutant checks on both levels and
+its planted-fault check on the top, the model tests, the FIFO unit bench,
+the four-state reset check, the partition flow through placement with its
+constraint checks, the floorplan and scan rule check, and `signoff run
+--early` on both levels, and closes with one line `ci: N passed, N failed`.
+
+The top's planted fault (`tests/faults/events_no_reset.patch`, named in
+`signoff/lajes_fgd.toml`) removes the reset of the EVENTS register; the
+check passes only when the `resets_core` run fails on it.
 
 | Target | Result |
 |---|---|
