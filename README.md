@@ -59,9 +59,16 @@ are two-flop synchronizers for assertion as well as release, so every output
 and every flop that drives one changes only on its clock's edge when a reset
 is asserted (Interface Specification, section 8).
 
-CI of commit bf3de3a (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 9 minutes; the commits after it change only this page.
-CI of cfa44ac, the commit that `make signoff` ran at, also passed 7 of 7.
+The bench's `resets_core` run has since checked that a core reset clears
+EVENTS (8b07d26), and the top's sign-off configuration names the removal of
+that reset as a planted fault, which the run must catch (7408468; run r89,
+record runs/r89_events_reset_test.rst). r88's sign-off ran the bench of
+cfa44ac: the new check has run on the RTL in the bench, coverage, mutant and
+fault checks, and not yet in the gate-level simulation of the netlists.
+
+CI of commit 7408468 (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 11 minutes, the planted fault caught. CI of cfa44ac,
+the commit that `make signoff` ran at, also passed 7 of 7.
 
 Open, in `signoff/pending` with its figure:
 
@@ -84,8 +91,9 @@ need a reason from a report, a review or a failing test.
 |---|---|
 | Interface and design specifications, review table, reference model | Closed: every review finding has its fix and its test or run (S6: reset assertion, r88) |
 | RTL of both levels, full size (FIFO_DEPTH 12) | Last changed at a615556 (reset assertion synchronized) |
-| Top-level testbench, 12 runs | Passes (r88); every output's reset edges, changes only on clock edges, resets at eight phases, instance stops and writes of N mid-traffic, throughput at n = 8 and n = 5 and instance restart |
-| Coverage and mutants, both levels | Pass (r88; top 99.4% and 99.5%, mutants 86.7% and 95%); in CI |
+| Top-level testbench, 12 runs | Passes (r88; the EVENTS reset check of 8b07d26 in r89 and CI, RTL only); every output's reset edges, changes only on clock edges, resets at eight phases, EVENTS cleared by the core reset, instance stops and writes of N mid-traffic, throughput at n = 8 and n = 5 and instance restart |
+| Planted faults, top | One: the EVENTS reset removed, caught by `resets_core` (r89); in CI |
+| Coverage and mutants, both levels | Pass (r88; top 99.4% and 99.5%, mutants 86.7% and 95%, the same with the bench of 8b07d26 in r89); in CI |
 | Partition `fgd_framer`, RTL to GDS | Signed off (r88): routed with no router violations, a post-route hold repair, DRC and LVS clean, setup +45.5 ps, hold +2.8 ps, IR drop 0.32%, 14,709 placed cells |
 | Top `lajes_fgd`, clock tree | Built (r88): one insertion target for top flops, SRAM clock pins and partition flops, each partition counted at the midpoint of its view's tree paths (180.3 ps at SS), set by the branch balance alone; each regional gate where the tree builder puts it, its enable flop beside it; top flops 443.6 to 515.9 ps at SS after routing; flat insertion 567.2 ps and skew 83.9 ps at SS |
 | Top routing and GDS | Done (r88): global route with no overflow, the post-route repair's reroute ended with no router violations (33 min on 12 threads, peak 31.3 GB), GDS merged with the partitions'; drc 0 violations and LVS pass |
