@@ -59,10 +59,10 @@ CI from a clean clone with an empty HOME: 8b07d26 7 passed, 0 failed
 =====================
 
 ``NUM_CORES=4 make signoff`` was started from an empty build folder in a
-clean clone of 7408468, so that the gate-level simulation of both levels
-runs the new bench and the top's sign-off runs the planted fault. The
-partition's layout step passed in 6,196 s (its detailed route 50 min and
-its post-route stage 43 min).
+clean clone of 7408468, so that the top's gate-level simulation runs the
+new bench on the top's netlist and the top's sign-off runs the planted
+fault. The partition's layout step passed in 6,196 s (its detailed route
+50 min and its post-route stage 43 min).
 
 The top's layout and both sign-off runs had not finished when this record
 was written.
