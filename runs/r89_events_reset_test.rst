@@ -64,5 +64,19 @@ new bench on the top's netlist and the top's sign-off runs the planted
 fault. The partition's layout step passed in 6,196 s (its detailed route
 50 min and its post-route stage 43 min).
 
-The top's layout and both sign-off runs had not finished when this record
-was written.
+The partition's sign-off run passed in 2,504 s: SIGNOFF PASS, 26 checks,
+record 19 of 19. Its figures equal r88's: setup +45.5 ps at SS, hold
++2.8 ps at FF, 14,709 placed cells, power 6.783 mW, IR drop 0.32%, drc 0,
+port skew 18.4 ps, clock skew 46.9 ps, coverage 100% and 100%, mutants
+93.3% and 95%. Its bench and gate-level simulation run the top bench with
+the partition in place, so the new ``resets_core`` passed there on the
+partition's synthesized and final netlists, each with four starts (gatesim
+22 of 22).
+
+The top's layout step had reached its post-route stage (detailed route
+done at 12:59, the repair's reroute still running at 14:20) when the
+session's time for landing came. The top's sign-off and the project's own
+checks of ``make signoff`` were not reached. EVENTS lies in the top's
+netlist, so the new check has not run on the gates that hold it, and the
+top's sign-off has not run with the planted fault. The top's planted fault has run
+only in ``signoff run --only faults`` and in CI (section 2).

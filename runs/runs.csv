@@ -103,3 +103,4 @@ r88,cfa44ac,lajes_fgd,signoff,6.9,,10.2,0,0,34978,4960.7,"signoff run -j 4 withi
 r88,cfa44ac,lajes_fgd,flat,9.7,,8.3,,,,,"own checks within make signoff (11 of 11 steps, 1 h 33 min), each with its self-test, all pass: flat timing core_clk insertion 567.2 ps SS 355.4 FF, skew 83.9 SS 87.1 FF, top branch 73.3 ps SS, setup +9.7 hold +14.6 SS, hold +8.3 FF, shift +14.6/+9.5, gate enables +370.4 at least at SS; tx_clk flat at most 164.1 ps skew 14.5 ps; check-scan 16 chains 35306 flops; check-slvt 0%; check-x; both floorplan checks; handoff collected"
 r89,8b07d26,lajes_fgd,bench,,,,,,,,"signoff run --only bench on the working tree: 24 of 24 with the new resets_core; with the EVENTS reset removed from rtl/fgd_config.sv resets_core fails (read of 0x11 seen 0x00000100), and the bench of 846702e passes 24 of 24 on that RTL; coverage 99.4/99.5 mutants 86.7/95 unchanged"
 r89,7408468,lajes_fgd,faults,,,,,,,,"signoff run --only faults: the planted EVENTS reset removal caught by run/test=resets_core,seed=3 (1 of 1, 139 s); with the bench of 846702e the check fails; CI of 7408468 7 passed 0 failed in 681 s"
+r89,7408468,fgd_framer,signoff,45.5,,2.8,0,0,14709,2510.1,"signoff run -j 4 within make signoff from an empty build folder (clean clone of 7408468; partition layout 6196 s): SIGNOFF PASS, 26 checks, 2504 s, figures equal to r88's; gatesim 22 of 22 with the new resets_core on the partition's netlists; record 19 of 19. The top's layout did not finish within the session, so the top's sign-off at 7408468 was not run"

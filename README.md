@@ -63,8 +63,12 @@ The bench's `resets_core` run has since checked that a core reset clears
 EVENTS (8b07d26), and the top's sign-off configuration names the removal of
 that reset as a planted fault, which the run must catch (7408468; run r89,
 record runs/r89_events_reset_test.rst). r88's sign-off ran the bench of
-cfa44ac: the new check has run on the RTL in the bench, coverage, mutant and
-fault checks, and not yet in the gate-level simulation of the netlists.
+cfa44ac. The new check has run on the RTL in the bench, coverage, mutant and
+fault checks, and in the partition's gate-level simulation of r89, where the
+partition's sign-off at 7408468, from an empty build folder, passed with
+r88's figures (SIGNOFF PASS, 26 checks). The top's layout of r89 did not
+finish within the session, so the top's netlist, which holds EVENTS, has not
+run the new check, and the top's sign-off has not run the planted fault.
 
 CI of commit 7408468 (`.ci/run` from a clean clone with an empty HOME): 7
 passed, 0 failed, in 11 minutes, the planted fault caught. CI of cfa44ac,
@@ -91,7 +95,7 @@ need a reason from a report, a review or a failing test.
 |---|---|
 | Interface and design specifications, review table, reference model | Closed: every review finding has its fix and its test or run (S6: reset assertion, r88) |
 | RTL of both levels, full size (FIFO_DEPTH 12) | Last changed at a615556 (reset assertion synchronized) |
-| Top-level testbench, 12 runs | Passes (r88; the EVENTS reset check of 8b07d26 in r89 and CI, RTL only); every output's reset edges, changes only on clock edges, resets at eight phases, EVENTS cleared by the core reset, instance stops and writes of N mid-traffic, throughput at n = 8 and n = 5 and instance restart |
+| Top-level testbench, 12 runs | Passes (r88; the EVENTS reset check of 8b07d26 in r89 and CI on the RTL, and in r89 with the partition netlists); every output's reset edges, changes only on clock edges, resets at eight phases, EVENTS cleared by the core reset, instance stops and writes of N mid-traffic, throughput at n = 8 and n = 5 and instance restart |
 | Planted faults, top | One: the EVENTS reset removed, caught by `resets_core` (r89); in CI |
 | Coverage and mutants, both levels | Pass (r88; top 99.4% and 99.5%, mutants 86.7% and 95%, the same with the bench of 8b07d26 in r89); in CI |
 | Partition `fgd_framer`, RTL to GDS | Signed off (r88): routed with no router violations, a post-route hold repair, DRC and LVS clean, setup +45.5 ps, hold +2.8 ps, IR drop 0.32%, 14,709 placed cells |
