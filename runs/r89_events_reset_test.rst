@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r89_events_reset_test.rst : EVENTS reset tested, both levels rebuilt
+.. r89_events_reset_test.rst : EVENTS reset tested, partition rebuilt
 .. ===========================================================================
 
-======================================================================
-Run r89: EVENTS Reset Tested, Both Levels Rebuilt and Signed Off
-======================================================================
+==============================================================
+Run r89: EVENTS Reset Tested, Partition Rebuilt and Signed Off
+==============================================================
 
 1. Gap
 ======
@@ -44,8 +44,8 @@ CI runs this check.
      - 23 of 24: ``resets_core`` fails, "read of 0x11: expected 0x00000000
        mask 0xffffffff, seen 0x00000100" at 1461.057 ns
    * - coverage and mutants, bench of 8b07d26
-     - Pass: lines 99.4%, branches 99.5%, mutants 86.7% and 95%, the
-       same survivors as r88
+     - Pass: lines 99.4%, branches 99.5%, mutants 86.7% and 95% (26 of 30
+       and 19 of 20 caught, the counts of r88)
    * - faults, bench of 8b07d26
      - 1 of 1 passes (139 s)
    * - faults, bench of 846702e with the fault entry of 7408468
@@ -73,10 +73,10 @@ the partition in place, so the new ``resets_core`` passed there on the
 partition's synthesized and final netlists, each with four starts (gatesim
 22 of 22).
 
-The top's layout step had reached its post-route stage (detailed route
-done at 12:59, the repair's reroute still running at 14:20) when the
-session's time for landing came. The top's sign-off and the project's own
-checks of ``make signoff`` were not reached. EVENTS lies in the top's
-netlist, so the new check has not run on the gates that hold it, and the
-top's sign-off has not run with the planted fault. The top's planted fault has run
-only in ``signoff run --only faults`` and in CI (section 2).
+The top's layout step had not finished when this record was written: its
+detailed route ended at 12:59 and the post-route repair's reroute was still
+running at 14:30. The top's sign-off and the project's own checks of
+``make signoff`` were not reached. EVENTS lies in the top's netlist, so the
+new check has not run on the gates that hold it, and the top's sign-off has
+not run with the planted fault, which has run only in ``signoff run --only
+faults`` and in CI (section 2).
