@@ -70,9 +70,10 @@ r88's figures (SIGNOFF PASS, 26 checks). The top's layout of r89 did not
 finish within the session, so the top's netlist, which holds EVENTS, has not
 run the new check, and the top's sign-off has not run the planted fault.
 
-CI of commit 7408468 (`.ci/run` from a clean clone with an empty HOME): 7
-passed, 0 failed, in 11 minutes, the planted fault caught. CI of cfa44ac,
-the commit that `make signoff` ran at, also passed 7 of 7.
+CI of commit 0324c63 (`.ci/run` from a clean clone with an empty HOME): 7
+passed, 0 failed, in 13 minutes, the planted fault caught; the commits after
+it change only the r89 record and this page. CI of cfa44ac, the commit that
+`make signoff` ran at, also passed 7 of 7.
 
 Open, in `signoff/pending` with its figure:
 
